@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place flow-ci check-floorplan
+.PHONY: synth floorplan scan pdn place stitch cts groute route final flow-ci check-floorplan
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
@@ -50,6 +50,26 @@ pdn: scan
 place: pdn
 	$(call stage,3_place,flow/place.tcl flow/shift_sdc.tcl flow/picture.tcl constraints/dsc_shift.sdc $(FLOW_COMMON) $(FLOW_DIR)/2_3_pdn.odb,\
 	  $(OPENROAD) flow/place.tcl && $(OPENROAD) flow/shift_sdc.tcl && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl)
+
+stitch: place
+	$(call stage,3_stitch,flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb,\
+	  $(OPENROAD) flow/stitch.tcl)
+
+cts: stitch
+	$(call stage,4_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_stitch.odb,\
+	  $(OPENROAD) flow/cts.tcl)
+
+groute: cts
+	$(call stage,5_1_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb,\
+	  $(OPENROAD) flow/groute.tcl)
+
+route: groute
+	$(call stage,5_2_droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_groute.odb,\
+	  $(OPENROAD) flow/droute.tcl)
+
+final: route
+	$(call stage,6_final,flow/final.tcl flow/stream.sh $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
+	  $(OPENROAD) flow/final.tcl && flow/stream.sh)
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -39,6 +39,24 @@ proc read_slow_libs {} {
   }
 }
 
+# slow and fast corners in one session, for repair after the clock tree
+proc read_corner_libs {} {
+  global platform vt_flavours ram_masters
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $vt_flavours {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] {
+          read_liberty -corner $corner $file
+        }
+      }
+    }
+    foreach ram $ram_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
+    }
+  }
+}
+
 proc stage_fail {message} {
   puts "STAGE FAIL: $message"
   exit 1

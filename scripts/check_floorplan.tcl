@@ -149,106 +149,14 @@ foreach net [$block getNets] {
 result [expr {$special == 0}] "no special wiring on signal nets ($special found)"
 
 # reserved M7 tracks
-# track k of the top level lies at 0.016 + 0.192 k um from the die's west edge. No M7, V6 or V7 shape may come
-# nearer to it than the M7 spacing, so that the top level's wire there stays legal.
-set pitch [expr {round(0.192 * $dbu)}]
-set first [expr {$die_x0 + round(0.016 * $dbu)}]
-set reach [expr {round(0.048 * $dbu)}]
-set shapes 0
-set hits {}
-proc on_reserved {x0 x1 what} {
-  global pitch first reach shapes hits
-  incr shapes
-  set k [expr {int(floor(double($x0 - $reach - $first) / $pitch)) + 1}]
-  set track [expr {$first + $k * $pitch}]
-  if {$track < $x1 + $reach} {
-    if {[llength $hits] < 5} { lappend hits "$what at [um $x0]-[um $x1] um" }
-    return 1
-  }
-  return 0
+source scripts/check_m7_reserved.tcl
+if {[catch {reserved_m7::scan $block} message]} {
+  result 0 "reserved M7 tracks: $message"
 }
-set watched {M7 V6 V7}
-set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
-set crossings 0
-set above 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        lassign [$sbox getViaXY] vx vy
-        set via [$sbox getBlockVia]
-        set boxes [expr {$via eq "NULL" ? [[$sbox getTechVia] getBoxes] : [$via getBoxes]}]
-        foreach via_box $boxes {
-          if {[[$via_box getTechLayer] getName] ni $watched} continue
-          incr crossings [on_reserved [expr {$vx + [$via_box xMin]}] [expr {$vx + [$via_box xMax]}] "[$net getName] via [[$via_box getTechLayer] getName]"]
-        }
-      } elseif {[[$sbox getTechLayer] getName] in $watched} {
-        incr crossings [on_reserved [$sbox xMin] [$sbox xMax] "[$net getName] [[$sbox getTechLayer] getName]"]
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set segment [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $segment]} {
-      set shape [$segment cget -shape]
-      if {[$shape isVia]} {
-        foreach via_box [odb::dbShape_getViaBoxes $shape] {
-          if {[[$via_box getTechLayer] getName] in $watched} {
-            incr crossings [on_reserved [$via_box xMin] [$via_box xMax] "[$net getName] via"]
-          }
-        }
-      } else {
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top_level} { incr above }
-        if {[$layer getName] in $watched} {
-          incr crossings [on_reserved [$shape xMin] [$shape xMax] "[$net getName] [$layer getName]"]
-        }
-      }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach pin [$bpin getBoxes] {
-      if {[[$pin getTechLayer] getName] in $watched} {
-        incr crossings [on_reserved [$pin xMin] [$pin xMax] "pin [$bterm getName]"]
-      }
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set upper 0
-  foreach obstruction [$master getObstructions] {
-    if {[[$obstruction getTechLayer] getName] in $watched} { set upper 1 }
-  }
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] in $watched} { set upper 1 }
-      }
-    }
-  }
-  if {$upper} {
-    incr crossings [on_reserved [$inst xMin] [$inst xMax] "instance [$inst getName]"]
-  }
-}
-set m7 [[ord::get_db_tech] findLayer M7]
-set grid [$block findTrackGrid $m7]
-set open_tracks 0
-if {$grid ne "NULL"} {
-  foreach x [$grid getGridX] {
-    if {[on_reserved $x $x "M7 track"]} { incr open_tracks }
-  }
-}
-result [expr {$above == 0}] "no signal wire above M7 ($above found)"
-result [expr {$open_tracks == 0}] "no M7 routing track of the block on a reserved track ($open_tracks found)"
-result [expr {$crossings == 0}] "no M7, V6 or V7 shape on a reserved track ($crossings of $shapes shapes) $hits"
+result [expr {$reserved_m7::above == 0}] "no signal wire above M7 ($reserved_m7::above found)"
+result [expr {![llength $reserved_m7::tracks]}] "no M7 routing track of the block on a reserved track ([llength $reserved_m7::tracks] found)"
+set hits [lmap hit [lrange $reserved_m7::hits 0 4] {reserved_m7::describe $hit $dbu}]
+result [expr {![llength $reserved_m7::hits]}] "no M7, V6 or V7 shape on a reserved track ([llength $reserved_m7::hits] of $reserved_m7::shapes shapes) $hits"
 
 if {$failures} {
   puts "floorplan check: $failures FAILED"

@@ -1,0 +1,16 @@
+source flow/common.tcl
+
+read_db $flow_dir/5_2_droute.odb
+set block [ord::get_db_block]
+
+# fill
+# fill cells only: decap cells placed after routing can break M1 spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement
+global_connect
+check_supplies
+check_macros
+
+write_def $flow_dir/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/6_final.v
+finish_stage 6_final
