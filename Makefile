@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place stitch cts groute route final flow-ci check-floorplan
+.PHONY: synth floorplan scan pdn place stitch cts groute route eco final flow-ci check-floorplan
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
@@ -67,9 +67,21 @@ route: groute
 	$(call stage,5_2_droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_groute.odb,\
 	  $(OPENROAD) flow/droute.tcl)
 
-final: route
-	$(call stage,6_final,flow/final.tcl flow/stream.sh $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
+eco: route
+	$(call stage,5_3_eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
+	  $(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,6_final,flow/final.tcl flow/stream.sh $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
 	  $(OPENROAD) flow/final.tcl && flow/stream.sh)
+
+# hand-off views
+.PHONY: views views-trial
+views: final
+	NUM_CORES=$(NUM_CORES) scripts/write_views.sh
+
+views-trial:
+	NUM_CORES=$(NUM_CORES) scripts/write_views.sh --trial
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -103,5 +115,34 @@ signoff-function:
 
 signoff-early: place
 	signoff run signoff/dsc.toml --early $(FLOW_DIR)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_DIR)/early
+
+# sign-off of the final database, with the project's own checks beside it
+FINAL_ODB := $(FLOW_DIR)/6_final.odb
+OWN_OPENROAD := openroad -no_init -exit -threads 4
+
+.PHONY: signoff signoff-full own-checks scan-shift layout-reports
+
+signoff-full: final
+	signoff run signoff/dsc.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/full
+
+scan-shift: final
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/3_stitch_chains.txt
+
+layout-reports: final
+	ODB=$(FINAL_ODB) $(OWN_OPENROAD) scripts/check_m7_reserved.tcl
+	ODB=$(FINAL_ODB) $(OWN_OPENROAD) scripts/report_utilization.tcl
+	ODB=$(FINAL_ODB) CORNER=slow $(OWN_OPENROAD) scripts/report_clock.tcl
+	ODB=$(FINAL_ODB) CORNER=fast $(OWN_OPENROAD) scripts/report_clock.tcl
+	ODB=$(FINAL_ODB) SLVT_MAX_PCT=28 RVT_MIN_PCT=30 $(OWN_OPENROAD) scripts/report_vt.tcl
+	ODB=$(FINAL_ODB) $(OWN_OPENROAD) scripts/report_leakage.tcl
+
+own-checks: scan-shift reset-check layout-reports
+
+# every part runs, and the target fails when any of them did
+signoff: final
+	@status=0; \
+	$(MAKE) signoff-full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 ci: cases-check test-model reset-check signoff-function flow-ci signoff-early

@@ -13,28 +13,26 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# M7 tracks
-# the M7 grid keeps the vertical tracks between reserved ones and drops the horizontal ones, so that
-# no wrong-way M7 jog can cross a reserved track.
-set m7 [[ord::get_db_tech] findLayer M7]
-set old [$block findTrackGrid $m7]
-set patterns {}
-for {set index 0} {$index < [$old getNumGridPatternsX]} {incr index} {
-  lappend patterns [$old getGridPatternX $index]
-}
-odb::dbTrackGrid_destroy $old
-set grid [odb::dbTrackGrid_create $block $m7]
-foreach pattern $patterns {
-  $grid addGridPatternX {*}$pattern
-}
-
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 30 -congestion_report_iter_step 10 \
   -congestion_report_file $report_dir/5_1_groute_congestion.rpt -verbose
 
-# timing on routed estimates
+# repair on routed estimates
+# the routes of repaired nets are redone incrementally
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+check_placement
+global_connect
+check_supplies
+global_route -end_incremental -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
+
+# reports
 estimate_parasitics -global_routing
 tee -quiet -file $report_dir/5_1_groute_slack.rpt {report_worst_slack -max -digits 1}
 tee -quiet -append -file $report_dir/5_1_groute_slack.rpt {report_tns -digits 1}

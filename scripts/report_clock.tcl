@@ -14,7 +14,8 @@ read_db $odb
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt $vt_flavours {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] {
+    # the platform reads the 211120 release of the fast SIMPLE RVT library, not the later one beside it
+    foreach file [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] *_250407*] {
       read_liberty $file
     }
   }
