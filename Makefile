@@ -83,7 +83,7 @@ views: final
 views-trial:
 	NUM_CORES=$(NUM_CORES) scripts/write_views.sh --trial
 
-check-floorplan: place
+check-floorplan: stitch
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 flow-ci: check-floorplan

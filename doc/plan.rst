@@ -302,4 +302,4 @@ Signals and the clock route on M1 to M7 (M2 to M7 for routing, M4 to M7 for the 
 Floorplan check
 ~~~~~~~~~~~~~~~
 
-``scripts/check_floorplan.tcl`` holds the placed database to this section: utilization at the start (52.5% to 53.5%), aspect 1.4 within 0.005, macro pin edges and column arrangement, halos, the keep-out and its rows, pin edges and layers, the routing layer settings, signal wiring no higher than M7, and the reserved M7 tracks (track grid and every M7, V6 and V7 shape).
+``scripts/check_floorplan.tcl`` holds the placed database to this section: utilization at the start (52.5% to 53.5%), aspect 1.4 within 0.005, macro pin edges and column arrangement, halos, the keep-out and its rows, pin edges and layers, the routing layer settings, signal wiring no higher than M7, and the reserved M7 tracks (track grid and every M7, V6 and V7 shape). It also traces the scan chains in the stitched database, through any buffers and inverters on their links, and requires eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold every scan flop once and differ in length by at most one flop, no flop without scan, no chain ending on the reset stage, and ``scan_en`` on the scan enable of every scan flop and clock gate.

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/3_place.odb"}]
+set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/3_stitch.odb"}]
 set start_db [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : "$flow_dir/2_2_scan.odb"}]
 set failures 0
 
@@ -157,6 +157,123 @@ result [expr {$reserved_m7::above == 0}] "no signal wire above M7 ($reserved_m7:
 result [expr {![llength $reserved_m7::tracks]}] "no M7 routing track of the block on a reserved track ([llength $reserved_m7::tracks] found)"
 set hits [lmap hit [lrange $reserved_m7::hits 0 4] {reserved_m7::describe $hit $dbu}]
 result [expr {![llength $reserved_m7::hits]}] "no M7, V6 or V7 shape on a reserved track ([llength $reserved_m7::hits] of $reserved_m7::shapes shapes) $hits"
+
+# scan chains
+# the scan pins and ports that a net reaches through buffers and inverters
+proc scan_links {net} {
+  set links {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} { lappend links [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend links [list flop $inst]
+      }
+    }
+  }
+  return $links
+}
+
+# the net that drives a net through cells of the given masters
+proc source_net {net pattern} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp $pattern [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set chain_of {}
+set lengths {}
+set ends {}
+set wrong {}
+set twice 0
+for {set c 0} {$c < 8} {incr c} {
+  set port [$block findBTerm "scan_in\[$c\]"]
+  if {$port eq "NULL"} {
+    lappend wrong "no scan_in\[$c\]"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set end ""
+  set last ""
+  while {1} {
+    set links [scan_links $net]
+    if {[llength $links] != 1} {
+      lappend wrong "chain $c reaches [llength $links] scan pins after $length flops"
+      break
+    }
+    lassign [lindex $links 0] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {[dict exists $chain_of $object]} {
+      lappend wrong "chain $c meets [$object getName] again"
+      incr twice
+      break
+    }
+    dict set chain_of $object $c
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$end ne "" && $end ne "scan_out\[$c\]"} { lappend wrong "scan_in\[$c\] ends on $end" }
+  lappend lengths $length
+  lappend ends $last
+}
+set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_(in|out)\[}]]
+result [expr {![llength $wrong] && $ports == 16}] "eight chains, each from scan_in\[c\] to scan_out\[c\] ($ports scan ports) [join [lrange $wrong 0 4] ", "]"
+
+# flops, clock gates and the reset stage
+# the reset stage samples rst_n through the input buffer, placement's buffers and its own inverter, so the
+# trace back from D follows any number of them.
+set scan_flops 0
+set plain_flops 0
+set gates 0
+set off_enable 0
+set reset_stages {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set reset [[$block findBTerm rst_n] getNet]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|ASYNC|DHL|DLL)} $master]} { incr plain_flops }
+  if {[string match ICG* $master]} { incr gates }
+  if {![regexp {^(SDF|ICG)} $master]} continue
+  if {[source_net [[$inst findITerm SE] getNet] {^BUF}] ne $scan_enable} { incr off_enable }
+  if {[string match ICG* $master]} continue
+  incr scan_flops
+  if {[source_net [[$inst findITerm D] getNet] {^(BUF|INV)}] eq $reset} { lappend reset_stages $inst }
+}
+set off_chain [expr {$scan_flops - [dict size $chain_of]}]
+result [expr {$scan_flops && !$off_chain && !$twice}] "every scan flop on exactly one chain ($scan_flops flops, $off_chain off the chains, $twice met twice)"
+result [expr {!$plain_flops}] "no flop without scan ($plain_flops found)"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+result [expr {$longest - $shortest <= 1}] "chains balanced, $shortest to $longest flops"
+set reset_ends {}
+foreach inst $reset_stages {
+  if {$inst in $ends} { lappend reset_ends [$inst getName] }
+}
+result [expr {[llength $reset_stages] && ![llength $reset_ends]}] \
+  "no chain ends on the reset stage ([llength $reset_stages] found, [llength $reset_ends] at an end) [join $reset_ends]"
+result [expr {!$off_enable}] "SE on scan_en for every scan flop and clock gate ($gates gates, $off_enable off)"
 
 if {$failures} {
   puts "floorplan check: $failures FAILED"
