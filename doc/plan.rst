@@ -303,3 +303,63 @@ Floorplan check
 ~~~~~~~~~~~~~~~
 
 ``scripts/check_floorplan.tcl`` holds the placed database to this section: utilization at the start (52.5% to 53.5%), aspect 1.4 within 0.005, macro pin edges and column arrangement, halos, the keep-out and its rows, pin edges and layers, the routing layer settings, signal wiring no higher than M7, and the reserved M7 tracks (track grid and every M7, V6 and V7 shape). It also traces the scan chains in the stitched database, through any buffers and inverters on their links, and requires eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold every scan flop once and differ in length by at most one flop, no flop without scan, no chain ending on the reset stage, and ``scan_en`` on the scan enable of every scan flop and clock gate.
+
+Implementation
+--------------
+
+Synthesis runs in OpenROAD-flow-scripts, and every later stage is a script of the project's in ``flow/``. Each stage starts from the database of the one before and writes its own, and ``make`` runs a stage again only when the hash of its inputs changes.
+
+============  ====================  ===============================================================
+Stage         Database              Work
+============  ====================  ===============================================================
+1_synth       ``1_synth.v``         synthesis at SS, all three Vt flavours mapped
+2_1_floorplan ``2_1_floorplan.odb`` outline, macros, keep-outs, rows, taps, tracks
+2_2_scan      ``2_2_scan.odb``      every flop replaced by its scan twin
+2_3_pdn       ``2_3_pdn.odb``       power grid
+3_place       ``3_place.odb``       placement, port buffers, setup repair
+3_stitch      ``3_stitch.odb``      scan chains stitched by location
+4_cts         ``4_cts.odb``         clock tree, setup repair at SS, hold repair at SS and FF
+5_1_groute    ``5_1_groute.odb``    global route, repair on routed estimates
+5_2_droute    ``5_2_droute.odb``    detailed route
+5_3_eco       ``5_3_eco.odb``       repair on extracted parasitics, changed nets routed again
+6_final       ``6_final.odb``       fill cells, DEF, netlist and GDS
+============  ====================  ===============================================================
+
+Scan chains
+~~~~~~~~~~~
+
+The scan flops are cut into eight horizontal bands of equal count, one chain to a band, and each band is walked west to east in columns 8 um wide, up and down in turn. A chain therefore starts near its ``scan_in`` pin on the west edge and ends near its ``scan_out`` pin on the east edge. Each scan port has a buffer of its own. The SDFH scan flops have only an inverted output, so a chain inverts once per flop, and a chain of odd length inverts from end to end. ``scripts/scan_shift.sh`` shifts a pattern through all eight chains of a gate-level netlist and checks each chain's length and polarity at its ``scan_out``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built after stitching, with the 20 clock gates in place, from LVT buffers (BUFx24 at the root, BUFx12f, BUFx8 and BUFx4 below), and its wires are estimated on M5. The SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would give them a tree of their own, and then joined to the nearest leaf of the register tree. After the tree the functional constraints are read again, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF together.
+
+The flow leaves ``scan_en`` free, so that hold repair also covers the shift paths from each flop to the next flop's scan input. Its setup at the functional period is excluded from repair, because ``scan_en`` changes only between shift cycles at 10 ns. Sign-off holds it constant in each mode.
+
+Routing and closure
+~~~~~~~~~~~~~~~~~~~
+
+Global routing uses a capacity adjustment of 0.25 on M2 to M7, and timing is repaired again on its parasitics before detailed routing. After detailed routing the 5_3_eco stage extracts the wires, repairs the remaining setup and hold misses with only new and resized cells free to move, removes the wires of every net on a changed cell and routes them again. The final stage adds fill cells (no decap, since decap cells placed after routing can break M1 spacing) and streams the GDS from the DEF with the kit's cell layouts. The fakeram macros have no layout, so their cells in the GDS are empty.
+
+Own checks
+~~~~~~~~~~
+
+The sign-off command judges function, logic, layout, decks and timing. The project's own scripts report what it does not measure.
+
+=================================  ==============================================================
+Script                             Measures
+=================================  ==============================================================
+``scripts/scan_shift.sh``          shift through every chain of a gate-level netlist
+``scripts/reset_xcheck.sh``        four-state reset simulation in Icarus, no unknown control output
+``scripts/report_utilization.tcl`` cell, tap, fill and macro areas and utilization
+``scripts/report_clock.tcl``       clock insertion delay and skew at one corner a session
+``scripts/check_m7_reserved.tcl``  no shape of the block on a reserved M7 track
+``scripts/report_vt.tcl``          Vt mix by cell count (SLVT at most 28%, RVT at least 30%)
+``scripts/report_leakage.tcl``     cell leakage at TT by Vt flavour, macros apart
+=================================  ==============================================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the GDS, an abstract LEF, Liberty timing models at SS and FF, the scan-inserted netlist, SPEF and the SDC into ``build/views``. The LEF obstructs M1 to M6 over the block and M7 in stripes that leave every reserved track and 0.048 um on each side open, and ``scripts/check_lef_tracks.py`` holds it to that. Each Liberty model is written in a session with only its own corner loaded, from a copy of the functional SDC without ``set_driving_cell``, because the timing model would otherwise count the driving cell into every arc.

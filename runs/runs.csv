@@ -8,3 +8,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007-global-route-congestion,2026-12-20,uncommitted,groute,n/a,n/a,n/a,0,n/a,n/a
 008-place-timing-fixes,2026-12-20,7de68dc,place,-0.1,-0.3,32.5,n/a,n/a,21086
 009-ci-clean-clone,2026-12-20,9265991,place,-0.1,-0.3,32.5,n/a,n/a,21086
+010-scan-clock-tree,2026-12-20,75f368e,cts,4.3,0.0,6.5,n/a,n/a,21564
+011-global-route,2026-12-20,a233597,groute,-1.8,-1.8,-7.0,0,n/a,n/a
