@@ -65,7 +65,7 @@ global_connect
 check_supplies
 
 # detailed route of the changed nets
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
 
 # timing after the repair
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

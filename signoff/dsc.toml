@@ -16,6 +16,11 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["rtl/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["desc_data[27]", "desc_data[28]", "desc_data[29]"]
+reason = "bits 29 to 27 of the tile request word are zero by the interface's request format"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsc_func.sdc"]
