@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010-scan-clock-tree,2026-12-20,75f368e,cts,4.3,0.0,6.5,n/a,n/a,21564
 011-global-route,2026-12-20,a233597,groute,-1.8,-1.8,-7.0,0,n/a,n/a
 012-detailed-route,2026-12-21,2646e01,droute,n/a,n/a,n/a,0,177,n/a
+013-first-full-signoff,2026-12-21,39e3227,signoff,19.9,0.0,-4.2,0,177,14259

@@ -2,31 +2,37 @@
 
 Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC's NPU. One pass runs a 3x3 depthwise and a 1x1 pointwise layer on signed INT8 data, up to 128 input and 64 output channels, skipping dead channels and skipped pixels. It is one flat block, `dsc` (top module `dsc_top`), in SystemVerilog for ASAP7 at 1.1 GHz (909 ps), with seven SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); integration notes are in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![placed block](runs/pictures/placed.png)
+![routed block](runs/pictures/routed.png)
 
-The flow runs from synthesis to GDS. The block is placed, scan-stitched, clock-tree built and globally routed with no overflow; its detailed route and the full sign-off run are the open steps of the first full pass.
+The flow runs from synthesis to GDS, and the first full sign-off run on the routed GDS (run 013) passes every check but LVS (three shorts at the grid's via stacks), hold (2 endpoints at SS and 5 at FF, at most 4.2 ps) and slew (20 to 25 pins, at most 0.351 ns against 0.32). These are listed in signoff/pending. The block is not signed off.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| clock at SS | 909 ps, setup slack >= 0 | WNS -1.8 ps, TNS -1.8 ps after repair on global-route parasitics | run 011 |
-| hold at SS and FF | >= 0 | -7.0 ps after global route (+6.5 ps after the clock tree, placement parasitics) | runs 010, 011 |
-| throughput (workload) | >= 90% of the bound | 98.3% | bench `case=workload` |
-| bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` |
-| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants` |
-| cells | planned about 100,000 | 111,588 synthesized; 108,633 placed after the clock tree and repair | runs 008, 010 |
-| utilization | 53% at the start | 52.98% | run 008 |
+| setup at SS, func | 909 ps, slack >= 0 | +19.9 ps | run 013 (sign-off) |
+| setup at FF, func | slack >= 0 | +196.8 ps | run 013 |
+| hold at SS and FF, func | >= 0 | -4.2 ps at SS (2 endpoints), -1.9 ps at FF (5 endpoints) | run 013 |
+| shift at 10 ns | setup and hold >= 0 | setup +4,587 ps at SS, +4,738 ps at FF; hold as in func (the same SI links) | run 013 |
+| throughput (workload) | >= 90% of the bound | 98.3% | run 013 (bench `case=workload`) |
+| bench, gatesim | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and final netlists | run 013 |
+| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 013 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 013 |
+| equivalence, RTL match | proved | passed | run 013 |
+| cells | planned about 100,000 | 111,588 synthesized; 108,938 placed, without taps and fill | runs 008, 013 |
+| utilization | 53% at the start | 52.98% at the start, 53.59% routed | runs 008, 013 |
 | outline | 1.4:1 | 242.676 x 173.340 um die, frozen | run 008 |
-| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight | run 010, scripts/scan_shift.sh |
-| reserved M7 tracks | no shape of the block | floorplan check passes on the stitched database | run 010 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.3% SLVT, 8.0% LVT, 76.7% RVT after the clock tree | run 010 |
-| global route | no overflow | 0 on every layer | run 011 |
-| static IR drop | 2% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the final netlist | runs 010, 013 |
+| reserved M7 tracks | no shape of the block | 0 on the routed database | run 013 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 15.41% SLVT, 8.06% LVT, 76.53% RVT | run 013 |
+| leakage at TT | reported | 189.7 uW of cells (SLVT 168.6), 902.3 uW of macros (estimate) | run 013 |
+| clock insertion, skew | reported | 226 to 375 ps at SS, 136 to 222 ps at FF (extracted) | run 013 |
+| static IR drop | 2% per rail | 0.87% VDD, 0.90% VSS | run 013 |
+| DRC | clean | passed (90 of 450 windows) | run 013 |
+| LVS | clean | 3 shorts | run 013 |
+| slew | Liberty limits | 20 pins at SS over 0.32 ns | run 013 |
 
-Layout figures come from the run records in [runs/](runs/); bench, coverage and mutants figures from `make ci` on a clean clone (run 009, repeated on commit b0494e8 in about 42 minutes while a detailed route shared the machine).
+Layout and sign-off figures come from the run records in [runs/](runs/); the CI figures from `make ci` on a clean clone (run 009, repeated on commit b0494e8 in about 42 minutes while a detailed route shared the machine).
 
 ## RTL freeze
 
@@ -42,13 +48,14 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench (all twelve runs pass on the RTL, bit-exact), the constraints of both modes, and the flow through global routing: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, and global routing with repair. Detailed routing, fill, GDS streaming, the ECO stage, the hand-off views and `make signoff` are written. Coverage runs in CI, and the floorplan check in CI also traces the scan chains. `signoff run --early` passes on the placed database.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
 
-Open: the detailed route (its first attempt was stopped, see run 012), the full sign-off run in both modes, IR drop, DRC and LVS, the ECO stage, the Vt stage and the hand-off views on the final database. Review finding R14 (timing with buses on the reserved M7 tracks) needs the routed database.
+Open: the router's 177 markers at the grid's via stacks and the three LVS shorts they make, the hold and slew misses, the ECO stage on the routed database (written, not yet run), the Vt stage, the hand-off views on the final database (run so far only as a trial on the clock-tree database), and review finding R14 (timing with buses on the reserved M7 tracks).
 
 Known weaknesses:
-- The grid's via stacks from the M2 rails to the M7 straps put an M6 pad on every row at each strap column, off the M6 tracks. They left about 170 router markers that the router could not clear (run 012).
-- The tree builder puts up to six levels below each clock gate, so the gates' own clock pins see about 250 ps less insertion than the registers, and register insertion spreads from 389 to 664 ps at SS (run 010).
+- The grid's via stacks from the M2 rails to the M7 straps put an M6 pad on every row at each strap column, off the M6 tracks. They leave about 170 router markers that the router does not clear, and three LVS shorts (runs 012, 013).
+- The detailed route stops after five passes, so its remaining markers reach the GDS.
+- The tree builder puts up to six levels below each clock gate, so the gates' own clock pins see less insertion than the registers, and register insertion spreads by 149 ps at SS on the routed database (run 013).
 - The flow's fast-corner Liberty list also reads the kit's second fast SIMPLE RVT file. Sign-off reads its own Liberty.
 - The stitcher recognizes the reset stage through at most two buffers or inverters, and the reset stage of this netlist lies three cells from `rst_n`. It sits at position 24 of chain 4, and the floorplan check, which follows any number of buffers, finds no chain ending on it.
 - The kept prefix adders cost about 12,500 cells.
