@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![routed block](runs/pictures/routed.png)
 
-The flow runs from synthesis to GDS, and the first full sign-off run on the routed GDS (run 013) passes every check but LVS (three shorts at the grid's via stacks), hold (2 endpoints at SS and 5 at FF, at most 4.2 ps) and slew (20 to 25 pins, at most 0.351 ns against 0.32). These are listed in signoff/pending. The block is not signed off.
+The flow runs from synthesis to GDS, and the first full sign-off run on the routed GDS (run 013) fails LVS (three shorts at the grid's via stacks), hold (2 endpoints at SS and 5 at FF, at most 4.2 ps) and slew (20 to 25 pins, at most 0.351 ns against 0.32), which are listed in signoff/pending. Every other check that had ended passed; the routing check, which re-checks the router's 177 markers in tiles, and the goals and record checks after it had not ended when run 013 was written up. The block is not signed off.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes but routing, goals and record, which were still running. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
 
 Open: the router's 177 markers at the grid's via stacks and the three LVS shorts they make, the hold and slew misses, the ECO stage on the routed database (written, not yet run), the Vt stage, the hand-off views on the final database (run so far only as a trial on the clock-tree database), and review finding R14 (timing with buses on the reserved M7 tracks).
 
