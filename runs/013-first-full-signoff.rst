@@ -44,7 +44,7 @@ func    +19.9 ps    -4.2 ps      +196.8 ps   -1.9 ps
 shift   +4587.1 ps  -4.2 ps      +4737.8 ps  -1.9 ps
 ======  ==========  ===========  ==========  ===========
 
-The routing check had not ended when this record was written, 58 minutes into the run: it re-checks the router's markers in strips, with tiles of 17, 21 and 13 um, one OpenROAD session each, and the goals and record checks follow it. Its verdict, the figures of the goals check and runs/signoff.csv (from ``--record``) are therefore not part of this record. The router's own count of 177 markers stands for it.
+The run ended after 65 minutes with ``SIGNOFF FAIL dsc (not signed off): 24 passed; failed: routing, lvs, slack, electrical``. The routing check re-checked the router's markers in strips with tiles of three sizes and failed on them (``rules/Short/M6: 73``, 50 shorts, most of them VDD or VSS against a signal net on M6 at the strap columns). The goals check passed (throughput 98.3%), power was 88.69 mW on the workload, and ``--record`` wrote runs/signoff.csv. signoff/pending was written after the run had started, so the run printed FAIL, not OPEN.
 
 The hold misses sum to 6.6 ps at SS and 5.2 ps at FF. The worst is a scan link, ``u_dw_engine_0.u_requant_unit.shifted_byte[6]`` QN into the SI pin of ``lanes[2].u_pw_lane.bias_table[3][7]``; the SI pin's hold check stands in both modes. The slew misses lie on 20 to 25 cell inputs at 0.335 to 0.351 ns against the 0.32 ns limit. Both kinds come from the detailed route's own parasitics, since the routed database has not been through the ECO stage (``make eco``), which repairs on extracted parasitics and routes the changed nets again.
 

@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![routed block](runs/pictures/routed.png)
 
-The flow runs from synthesis to GDS, and the first full sign-off run on the routed GDS (run 013) fails LVS (three shorts at the grid's via stacks), hold (2 endpoints at SS and 5 at FF, at most 4.2 ps) and slew (20 to 25 pins, at most 0.351 ns against 0.32), which are listed in signoff/pending. Every other check that had ended passed; the routing check, which re-checks the router's 177 markers in tiles, and the goals and record checks after it had not ended when run 013 was written up. The block is not signed off.
+The flow runs from synthesis to GDS, and the first full sign-off run on the routed GDS (run 013) fails LVS (three shorts at the grid's via stacks), hold (2 endpoints at SS and 5 at FF, at most 4.2 ps) and slew (20 to 25 pins, at most 0.351 ns against 0.32), and routing (the router's markers at the same via stacks), which are listed in signoff/pending. Every other check passed or had nothing to judge (24 passed). The block is not signed off.
 
 ## Targets and results
 
@@ -31,6 +31,8 @@ The flow runs from synthesis to GDS, and the first full sign-off run on the rout
 | DRC | clean | passed (90 of 450 windows) | run 013 |
 | LVS | clean | 3 shorts | run 013 |
 | slew | Liberty limits | 20 pins at SS over 0.32 ns | run 013 |
+| routing | no marker, open or short | 73 M6 shorts and 50 traced shorts at the grid's via stacks | run 013 |
+| power (workload) | reported | 88.69 mW | run 013 |
 
 Layout and sign-off figures come from the run records in [runs/](runs/); the CI figures from `make ci` on a clean clone (run 009, repeated on commit b0494e8 in about 42 minutes while a detailed route shared the machine).
 
@@ -48,7 +50,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes but routing, goals and record, which were still running. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
 
 Open: the router's 177 markers at the grid's via stacks and the three LVS shorts they make, the hold and slew misses, the ECO stage on the routed database (written, not yet run), the Vt stage, the hand-off views on the final database (run so far only as a trial on the clock-tree database), and review finding R14 (timing with buses on the reserved M7 tracks).
 
