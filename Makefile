@@ -136,6 +136,11 @@ layout-reports: final
 	ODB=$(FINAL_ODB) SLVT_MAX_PCT=28 RVT_MIN_PCT=30 $(OWN_OPENROAD) scripts/report_vt.tcl
 	ODB=$(FINAL_ODB) $(OWN_OPENROAD) scripts/report_leakage.tcl
 
+# timing with a bus on every reserved M7 track, the design review's R14
+.PHONY: reserved-tracks
+reserved-tracks: final
+	ODB=$(FINAL_ODB) NUM_CORES=4 scripts/reserved_track_timing.sh
+
 own-checks: scan-shift reset-check layout-reports
 
 # every part runs, and the target fails when any of them did

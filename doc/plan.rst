@@ -175,7 +175,7 @@ R9, R10  the floorplan check and the global-route congestion probe (run records 
 R11      arithmetic (full-scale sums with scale 65535 and shift 31 at both stages)
 R12      arithmetic (depthwise and pointwise sums that wrap)
 R13      every case (a null packet after each reset), reset runs
-R14      not built yet: timing on a copy with wires on the reserved M7 tracks, after routing
+R14      ``make reserved-tracks`` (run 014: setup holds, hold misses, open)
 R15      the reset runs of kind pulse (a reset of one cycle during output traffic)
 R16      capacity (the refused word, then the next configuration)
 R17      shapes, arithmetic and channels (random padding of the missing channel when L is odd)
