@@ -52,7 +52,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
 
-Open: the router's 177 markers at the grid's via stacks and the three LVS shorts they make, the hold and slew misses, the ECO stage on the routed database (written, not yet run), the Vt stage, the hand-off views on the final database (run so far only as a trial on the clock-tree database), and review finding R14 (timing with buses on the reserved M7 tracks).
+Open: the router's 177 markers at the grid's via stacks and the three LVS shorts they make, the hold and slew misses, the ECO stage on the routed database (written, not yet run), the Vt stage, the hand-off views on the final database (run so far only as a trial on the clock-tree database), and review finding R14 (timing with buses on the reserved M7 tracks: setup holds, hold misses, run 014).
 
 Known weaknesses:
 - The grid's via stacks from the M2 rails to the M7 straps put an M6 pad on every row at each strap column, off the M6 tracks. They leave about 170 router markers that the router does not clear, and three LVS shorts (runs 012, 013).
