@@ -71,8 +71,8 @@ eco: route
 	$(call stage,5_3_eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
-final: route
-	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
+final: eco
+	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
 	  $(OPENROAD) flow/final.tcl && flow/stream.sh && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_final.tcl)
 
 # hand-off views

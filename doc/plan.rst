@@ -257,19 +257,26 @@ Rows stop 2 um short of every macro, so no cell lies within 2 um of one. Row pie
 Pins
 ~~~~
 
-=================================================================  ======  =======
-Ports                                                              Edge    Count
-=================================================================  ======  =======
-``in_valid``, ``in_last``, ``in_data``, ``in_ready``               west    131
-``desc_valid``, ``desc_data``, ``desc_ready``                      west    34
-``clk``, ``rst_n``                                                 west    2
-``scan_en``, ``scan_in``                                           west    9
-``out_valid``, ``out_data``, ``out_ready``                         east    66
-``scan_out``                                                       east    8
-``VDD``, ``VSS``                                                   M9      straps
-=================================================================  ======  =======
+The pin map is fixed in the floorplan stage, so the hand-off LEF does not move with the netlist. Each bus is in bit order from south to north, and each interface faces the unit that uses it. The input stream spans the decoder's rows in the control band, the descriptor port the tile scheduler's, and the output stream the output FIFO's in the east band. Each ``scan_in[i]`` and ``scan_out[i]`` stands at the height of chain i's band, so that a chain's first and last links are short. Heights are those of the placement of run 013, and a pin is snapped to the nearest track of its layer.
 
-Signal pins are on M4 and M6, at least 0.192 um apart and 2 um from the corners. Their order along the edge is left to the pin placer, which runs again after a first global placement.
+==========================================================  ======  =====  ================  =========
+Ports, south to north                                       Edge    Layer  First pin (um)    Pitch (um)
+==========================================================  ======  =====  ================  =========
+``scan_in[0]``, ``scan_in[1]``                              west    M4     21.0, 50.0
+``in_valid``, ``in_last``, ``in_data[0:127]``, ``in_ready`` west    M4     60.0              0.384
+``scan_in[5]``, ``scan_in[6]``, ``scan_in[7]``              west    M4     122.0, 135.5, 155.0
+``scan_in[2]``, ``scan_en``, ``rst_n``, ``scan_in[3]``      west    M6     70.0, 74.0, 77.0, 80.0
+``desc_valid``, ``desc_data[0:31]``, ``desc_ready``         west    M6     84.0              0.448
+``clk``                                                     west    M6     102.0
+``scan_in[4]``                                              west    M6     106.0
+``out_valid``, ``out_data[0:63]``, ``out_ready``            east    M4     120.0             0.384
+``scan_out[0]`` to ``scan_out[7]``                          east    M6     21.0, 50.0, 70.0, 87.0, 105.0, 122.0, 135.5, 155.0
+``VDD``, ``VSS``                                            M9 straps
+==========================================================  ======  =====  ================  =========
+
+Heights count from the die's south edge to the pin's centre line. Each signal pin is 0.084 um long and one wire wide (0.024 um on M4, 0.032 um on M6).
+
+The stream buses take M4 at eight tracks a pin (0.384 um), so that 131 input pins cover 50 um, the height of the decoder's rows (about 61 to 110 um), and 66 output pins cover 25 um inside the output FIFO's (about 113 to 152 um). Seven free tracks between pins leave room for the top level's wires to spread and for the block's own escape routing. The descriptor port is on M6, where it can share the decoder's height with the input stream, at seven tracks a pin (0.448 um), which spreads its 34 pins over the tile scheduler's 15 um. The clock pin is on M6 for its lower resistance, with no other pin within 3.9 um, beside the control band. ``rst_n`` and ``scan_en`` feed buffer trees from the west edge next to the clock, and the scan pins change only in slow shift cycles.
 
 Power grid
 ~~~~~~~~~~
@@ -278,14 +285,18 @@ Power grid
 Layer      Direction   Width (um)   Pitch (um)   Role
 =========  ==========  ===========  ===========  ==============================================
 M1, M2     horizontal  0.018        0.54         rails on the row boundaries
+M5         vertical    0.024        5.376        VDD and VSS on M5 tracks three apart
+M6         horizontal  0.032        0.896        VDD and VSS on two adjacent M6 tracks
 M7         vertical    0.032        5.376        VDD and VSS on the two free tracks of one group
 M8         horizontal  1.6          5.4          straps, 1.0 um apart
 M9         vertical    1.6          25.2         straps and block pins, 1.0 um apart
 =========  ==========  ===========  ===========  ==============================================
 
-M7 allows no width between 0.032 and 0.16 um, and a reserved track every 0.192 um leaves room for one track-wide strap only, so each M7 strap is 0.032 um wide and lies on a routing track. The rails reach the M7 straps through single-cut via stacks (V2 to V6) at every crossing, and the M7 straps reach M8 through 21 V7 cuts. The via stacks are generated with a V6 cut pitch of 0.078 um and the M8 to M9 arrays with a V8 pitch of 0.114 um (14 by 14 cuts), which keeps multi-cut arrays within the cut spacing rules. The macros' M4 supply stripes reach the M7 straps that cross them through V4 to V6 stacks.
+Every strap from M5 to M7 is one track wide and lies on a routing track. M7 allows no width between 0.032 and 0.16 um, and a reserved track every 0.192 um leaves room for one track-wide strap only. The rails climb to the M5 straps through single-cut stacks (V2 to V4) on the rails of their own net. The M5 straps stand on every third M5 track (0.012 + 0.144 n um), where the stacks' M3 landings come within 3 nm of an M3 track, 0.1 to 0.25 um east of the M7 pair. The M6 straps, one pair every 14 tracks, join M5 to M7 with one V5 and one V6 cut at each crossing of the same net, and the M7 straps reach M8 through 21 V7 cuts. The M8 to M9 arrays use a V8 pitch of 0.114 um (14 by 14 cuts), which keeps them within the cut spacing rules. The macros' M4 supply stripes reach the M5 straps that cross them through V4 cuts.
 
-The pitches are set by the static drop of 2% (14 mV at 0.7 V). With the platform's parasitic settings for M1 to M7 and their vias (for example 46 ohm/um on M2, 12.5 ohm/um on M7 and 8.2 ohm per V6 cut), and 10 ohm/um at minimum width on M8 and M9, which the platform leaves out, a cell current density j gives a worst drop of about 613 ohm um2 times j: 54 in the rails between straps, 192 in the via stack, 245 along M7 between M8 straps, 107 along M8 between M9 straps and 15 in the V7 and V8 arrays. The limit is then about 23 uA/um2, or 16 uW/um2 at 0.7 V. A 256x128 macro at 5 mW draws 5.1 uA/um2 through its M4 stripes and adds about 2 mV in its stacks and M7 straps. These are estimates for choosing the pitches. The drop itself is checked at sign-off with the workload's power.
+The V5 cuts are the kit's own ``VIA56``, placed by the grid stage at every crossing. pdngen builds no single V5 cut between straps one track wide, because the layer gives only an end-of-line enclosure. An earlier grid (run 013) stacked single cuts from M2 straight to M7 at every rail, and each stack's M6 landing, 0.054 um tall and centred on the row boundary, lay off the M6 tracks and cut into the tracks beside it. The detailed router could not clear them (172 of its 177 markers).
+
+The pitches are set by the static drop of 2% (14 mV at 0.7 V). With the platform's parasitic settings for M1 to M7 and their vias (for example 46 ohm/um on M2, 19.3 ohm/um on M5, 12.5 ohm/um on M7, 11.8 ohm per V5 and 8.2 ohm per V6 cut), and 10 ohm/um at minimum width on M8 and M9, which the platform leaves out, a cell current density j gives a worst drop of about 679 ohm um2 times j: 54 in the rails between straps, 138 in the V2 to V4 stack, 10 along M5 between M6 straps, 96 in the V5 and V6 cuts of one crossing, 14 along M6 to the M7 strap, 245 along M7 between M8 straps, 107 along M8 between M9 straps and 15 in the V7 and V8 arrays. The limit is then about 21 uA/um2, or 14 uW/um2 at 0.7 V. The M6 pitch keeps the single V5 and V6 cuts of a crossing below a sixth of the drop, and the straps take 2 of every 14 M6 tracks, which leaves M6 ample room, since global routing used 9.6% of it in run 011. A 256x128 macro at 5 mW draws 5.1 uA/um2 through its M4 stripes and adds about 2 mV in its V4 cuts and straps. These are estimates for choosing the pitches. The drop itself is checked at sign-off with the workload's power.
 
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~

@@ -24,32 +24,46 @@ proc read_kit_lefs {} {
   }
 }
 
-# fakeram ships one typical view, which serves every corner
-proc read_slow_libs {} {
-  global platform vt_flavours ram_masters
+# one library file for each cell group and flavour at a corner
+# the kit holds a later release of the fast SIMPLE RVT library beside the one the platform reads
+proc corner_liberty_files {tag} {
+  global platform vt_flavours
+  set files {}
   foreach vt $vt_flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*] {
-        read_liberty $file
+      set found [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] *_250407*]
+      if {[llength $found] != 1} {
+        error "expected one $group ${vt}VT $tag library, found [llength $found]"
       }
+      lappend files {*}$found
     }
+  }
+  return $files
+}
+
+# one corner in the session
+# fakeram ships one typical view, which serves every corner
+proc read_one_corner {tag} {
+  global platform ram_masters
+  foreach file [corner_liberty_files $tag] {
+    read_liberty $file
   }
   foreach ram $ram_masters {
     read_liberty $platform/lib/NLDM/$ram.lib
   }
 }
 
+proc read_slow_libs {} {
+  read_one_corner SS
+}
+
 # slow and fast corners in one session, for repair after the clock tree
 proc read_corner_libs {} {
-  global platform vt_flavours ram_masters
+  global platform ram_masters
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
-    foreach vt $vt_flavours {
-      foreach group {AO INVBUF OA SEQ SIMPLE} {
-        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] {
-          read_liberty -corner $corner $file
-        }
-      }
+    foreach file [corner_liberty_files $tag] {
+      read_liberty -corner $corner $file
     }
     foreach ram $ram_masters {
       read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
@@ -162,23 +176,73 @@ proc macros_named {master pattern count} {
 }
 
 # pin sides
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# pin map
+# each group is {edge layer first-y pitch ports}, with y in um from the die's south edge to the first pin's
+# centre and ports listed from south to north. Every pin is snapped to its layer's track.
+proc pin_map {} {
+  set input_stream [list in_valid in_last {*}[bus_bits in_data 128] in_ready]
+  set descriptor [list desc_valid {*}[bus_bits desc_data 32] desc_ready]
+  set output_stream [list out_valid {*}[bus_bits out_data 64] out_ready]
+  return [list \
+    [list west M4 21.0 0 {scan_in[0]}] \
+    [list west M4 50.0 0 {scan_in[1]}] \
+    [list west M4 60.0 0.384 $input_stream] \
+    [list west M4 122.0 0 {scan_in[5]}] \
+    [list west M4 135.5 0 {scan_in[6]}] \
+    [list west M4 155.0 0 {scan_in[7]}] \
+    [list west M6 70.0 0 {scan_in[2]}] \
+    [list west M6 74.0 0 scan_en] \
+    [list west M6 77.0 0 rst_n] \
+    [list west M6 80.0 0 {scan_in[3]}] \
+    [list west M6 84.0 0.448 $descriptor] \
+    [list west M6 102.0 0 clk] \
+    [list west M6 106.0 0 {scan_in[4]}] \
+    [list east M4 120.0 0.384 $output_stream] \
+    [list east M6 21.0 0 {scan_out[0]}] \
+    [list east M6 50.0 0 {scan_out[1]}] \
+    [list east M6 70.0 0 {scan_out[2]}] \
+    [list east M6 87.0 0 {scan_out[3]}] \
+    [list east M6 105.0 0 {scan_out[4]}] \
+    [list east M6 122.0 0 {scan_out[5]}] \
+    [list east M6 135.5 0 {scan_out[6]}] \
+    [list east M6 155.0 0 {scan_out[7]}]]
+}
+
 proc place_ports {} {
   set block [ord::get_db_block]
-  set west {}
-  set east {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^(in_|desc_|clk$|rst_n$|scan_en$|scan_in)} $name]} {
-      lappend west $name
-    } elseif {[regexp {^(out_|scan_out)} $name]} {
-      lappend east $name
-    } elseif {[$bterm getSigType] ni {POWER GROUND}} {
-      stage_fail "port $name has no side"
+  set dbu [$block getDbUnitsPerMicron]
+  set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
+  set placed {}
+  foreach group [pin_map] {
+    lassign $group edge layer first pitch ports
+    lassign [dict get $tracks $layer] offset track_pitch width
+    set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+    set y $first
+    foreach port $ports {
+      if {[$block findBTerm $port] eq "NULL"} {
+        stage_fail "pin map: no port $port"
+      }
+      set track_y [expr {$offset + $track_pitch * round(($y - $offset) / $track_pitch)}]
+      place_pin -pin_name $port -layer $layer -location [list $x $track_y] -pin_size [list 0.084 $width] \
+        -force_to_die_boundary -placed_status
+      dict set placed $port 1
+      set y [expr {$y + $pitch}]
     }
   }
-  set_io_pin_constraint -pin_names $west -region left:*
-  set_io_pin_constraint -pin_names $east -region right:*
-  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 0.192
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      stage_fail "pin map: port [$bterm getName] has no place"
+    }
+  }
 }
 
 # worst endpoints, one line each

@@ -21,10 +21,7 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
 buffer_ports
 
 # global placement
-# a first pass without the pins lets the pins follow the cells, and the second pass is timing driven.
 set density 0.60
-global_placement -skip_io -density $density
-place_ports
 global_placement -timing_driven -routability_driven -density $density
 
 # electrical and setup repair

@@ -25,11 +25,15 @@ if {$total < $chains} {
   stage_fail "only $total scan flops"
 }
 
-# the reset stage: its D net is driven from rst_n through at most one buffer or inverter
+# the reset stage: its D net is driven from rst_n through any chain of buffers and inverters
 proc fed_by_rst_n {inst} {
   set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 3} {incr depth} {
-    if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq "rst_n"} { return 1 }
+  set seen {}
+  while {$net ne "NULL" && $net ni $seen} {
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "rst_n"} { return 1 }
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -94,7 +98,11 @@ for {set c 0} {$c < $chains} {incr c} {
   set order [band_order [lindex $bands $c] $column_width]
   # the reset stage must not end the chain
   if {[fed_by_rst_n [lindex $order end]]} {
+    puts "stitch: chain $c ended on the reset stage [[lindex $order end] getName], moved one place up"
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+  if {[fed_by_rst_n [lindex $order end]]} {
+    stage_fail "chain $c would end on the reset stage [[lindex $order end] getName]"
   }
 
   # scan_in[c] through its buffer to the first flop

@@ -21,31 +21,13 @@ foreach file [list $design_odb $timing_sdc $rc_rules] {
   }
 }
 
-# libraries of one corner
-# AO, OA and SIMPLE come in more than one release at FF, so only the first of each is read.
-proc read_corner {tag} {
-  global platform vt_flavours ram_masters
-  foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*]]
-      if {![llength $files]} {
-        stage_fail "views: no $tag Liberty for $group ${vt}VT"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  foreach ram $ram_masters {
-    read_liberty $platform/lib/NLDM/$ram.lib
-  }
-}
-
 set tags {none SS slow SS fast FF}
 if {![dict exists $tags $corner]} {
   stage_fail "views: CORNER must be none, slow or fast, not $corner"
 }
 set tag [dict get $tags $corner]
 read_db $design_odb
-read_corner $tag
+read_one_corner $tag
 set block [ord::get_db_block]
 
 # a routed database is extracted, a placed one estimated

@@ -7,19 +7,7 @@ if {![file exists $odb]} {
 }
 
 # typical libraries
-foreach vt $vt_flavours {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*]
-    if {[llength $files] != 1} {
-      puts "report_leakage: expected one TT library of $group ${vt}VT, found [llength $files]"
-      exit 1
-    }
-    read_liberty [lindex $files 0]
-  }
-}
-foreach ram $ram_masters {
-  read_liberty $platform/lib/NLDM/$ram.lib
-}
+read_one_corner TT
 read_db $odb
 read_constraints $func_sdc
 

@@ -283,17 +283,7 @@ if {$step in {slow fast}} {
 
   # libraries
   set tag [dict get {slow SS fast FF} $step]
-  foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      # the platform reads the 211120 release of the fast SIMPLE RVT library, not the later one beside it
-      foreach file [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] *_250407*] {
-        read_liberty $file
-      }
-    }
-  }
-  foreach ram $ram_masters {
-    read_liberty $platform/lib/NLDM/$ram.lib
-  }
+  read_one_corner $tag
 
   # the port budgets count from the register nearest the mean clock arrival, which is chosen with the
   # parasitics present when the constraints are read
