@@ -1,7 +1,131 @@
 source flow/common.tcl
 
+set eco_script [info script]
+set rc_rules $platform/rcx_patterns.rules
+
+# extraction session
+# extract_parasitics re-encodes every wire it reads and drops the detailed router's patches, so it runs
+# in a session of its own that writes only the SPEF. The technology LEF gives the cut layers no
+# resistance, and the extractor reads it there, so they take the platform's via values.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT)
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $::env(ECO_SPEF)
+  exit 0
+}
+
+proc elapsed {step start} {
+  set seconds [expr {[clock seconds] - $start}]
+  puts [format "eco: %s took %d:%02d" $step [expr {$seconds / 60}] [expr {$seconds % 60}]]
+}
+
+proc extract {odb spef} {
+  global eco_script
+  set start [clock seconds]
+  file delete $spef
+  if {[catch {exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -no_init -exit -threads 1 $eco_script >@ stdout 2>@ stderr}]
+      || ![file exists $spef] || [file size $spef] == 0} {
+    stage_fail "no parasitics extracted from $odb"
+  }
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+  elapsed "extraction of $odb" $start
+}
+
+# worst slack, negative total and violating endpoints at one corner
+# the next search frees the paths that find_timing_paths returned, so each slack is read at once
+proc corner_timing {scene} {
+  set result {}
+  foreach {check delay} {setup max hold min} {
+    set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1]
+    if {[llength $worst] != 1} {
+      stage_fail "no $check path at $scene"
+    }
+    dict set result $check [sta::time_sta_ui [[lindex $worst 0] slack]]
+    set failing [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    set total 0.0
+    foreach path_end $failing {
+      set total [expr {$total + [sta::time_sta_ui [$path_end slack]]}]
+    }
+    dict set result ${check}_tns $total
+    dict set result ${check}_violators [llength $failing]
+  }
+  return $result
+}
+
+# pins over their slew or capacitance limit at one corner
+proc electrical_violators {scene file} {
+  tee -quiet -file $file [list report_check_types -scenes $scene -max_slew -max_capacitance -violators]
+  set count 0
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line]]} {
+      incr count
+    } elseif {![regexp {^(|max slew|max capacitance|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)$} [string trim $line]]} {
+      stage_fail "can't read '$line' in $file"
+    }
+  }
+  close $in
+  return $count
+}
+
+proc report_stage {name} {
+  global report_dir
+  set figures {}
+  foreach scene {slow fast} {
+    set timing [corner_timing $scene]
+    dict set timing electrical [electrical_violators $scene $report_dir/${name}_electrical_$scene.rpt]
+    dict set figures $scene $timing
+  }
+  set out [open $report_dir/${name}_slack.rpt w]
+  puts $out [format "%-6s %9s %10s %9s %8s %8s %10s" corner "setup ps" "tns ps" "hold ps" "hold tns" "hold eps" "slew/cap"]
+  dict for {scene timing} $figures {
+    puts $out [format "%-6s %9.1f %10.1f %9.1f %8.1f %8d %10d" $scene [dict get $timing setup] \
+      [dict get $timing setup_tns] [dict get $timing hold] [dict get $timing hold_tns] \
+      [dict get $timing hold_violators] [dict get $timing electrical]]
+  }
+  close $out
+  puts [exec cat $report_dir/${name}_slack.rpt]
+  tee -quiet -file $report_dir/${name}_paths.rpt {report_checks -path_delay min_max -group_path_count 10 -digits 1}
+  return $figures
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc route_markers {block} {
+  set markers {}
+  set pending {}
+  foreach category [$block getMarkerCategories] {
+    lappend pending [list [$category getName] $category]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry top category
+    foreach sub [$category getMarkerCategories] {
+      lappend pending [list $top $sub]
+    }
+    foreach marker [$category getMarkers] {
+      set box [$marker getBBox]
+      set layer [$marker getTechLayer]
+      set type "$top [$category getName] [expr {$layer eq "NULL" ? "-" : [$layer getName]}]"
+      lappend markers [list $type [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $markers
+}
+
 read_db $flow_dir/5_2_droute.odb
 read_corner_libs
+set block [ord::get_db_block]
+
 set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
@@ -12,65 +136,163 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-
-proc report_stage {name} {
-  global report_dir
-  tee -quiet -file $report_dir/${name}_slack.rpt {report_worst_slack -max -digits 1}
-  tee -quiet -append -file $report_dir/${name}_slack.rpt {report_tns -digits 1}
-  tee -quiet -append -file $report_dir/${name}_slack.rpt {report_worst_slack -min -digits 1}
-  tee -quiet -append -file $report_dir/${name}_slack.rpt {report_tns -min -digits 1}
-  puts [exec cat $report_dir/${name}_slack.rpt]
-}
 
 # timing on the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_3_eco_before
-tee -quiet -file $report_dir/5_3_eco_before_paths.rpt {report_checks -path_delay min_max -group_path_count 10 -digits 1}
+set start [clock seconds]
+extract $flow_dir/5_2_droute.odb $flow_dir/5_2_droute.spef
+set before_figures [report_stage 5_3_eco_before]
+set input_markers [route_markers $block]
+elapsed "timing before repair" $start
+
+# cells and connections before repair
+set start [clock seconds]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
 
 # repair
-# only new and resized cells may move, and the nets on them are routed again
-set before {}
+# buses on the reserved M7 tracks cost up to 9 ps of setup and 10 ps of hold, hence margins of 12 and 15 ps
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 12 -skip_pin_swap
+repair_timing -hold -hold_margin 15 -setup_margin 12 -max_buffer_percent 10
+elapsed "repair" $start
+
+# placement of new and resized cells
+# every cell that repair left alone is locked, so that detailed placement moves none of them
+set start [clock seconds]
 set locked {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [$inst getLocation] eq $location} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 3 -skip_pin_swap
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# nets routed again
+# a net is rerouted when its pins changed or a cell on it changed or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-check_placement
 global_connect
 check_supplies
+elapsed "placement and global route" $start
 
 # detailed route of the changed nets
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
+# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. That
+# net's wires are destroyed too and the route starts again.
+set start [clock seconds]
+set attempt 0
+while 1 {
+  incr attempt
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]} message]
+  set pass 0
+  foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
+    puts "eco: route $attempt pass $pass markers $count"
+    incr pass
+  }
+  if {!$failed} break
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
+  if {![llength $pins] || $attempt == 4} {
+    stage_fail "detailed route failed: $message"
+  }
+  foreach pin $pins {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      stage_fail "detailed route failed on $pin, which is on no net"
+    }
+    set net [$term getNet]
+    puts "eco: $pin has no access point, so [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+elapsed "detailed route" $start
+
+# markers that were not in the input
+set output_markers [route_markers $block]
+set new_markers {}
+foreach marker $output_markers {
+  lassign $marker type x0 y0 x1 y1
+  set known 0
+  foreach old $input_markers {
+    lassign $old old_type a0 b0 a1 b1
+    if {$old_type eq $type && $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+      set known 1
+      break
+    }
+  }
+  if {!$known} {
+    lappend new_markers $marker
+  }
+}
+puts "eco: [llength $input_markers] markers in the input, [llength $output_markers] after the route, [llength $new_markers] new"
+if {[llength $new_markers]} {
+  write_db $flow_dir/5_3_eco_markers.odb
+  stage_fail "the router left [llength $new_markers] new markers, for example [lindex $new_markers 0] (see $report_dir/5_3_eco_drc.rpt)"
+}
 
 # timing after the repair
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_3_eco
-tee -quiet -file $report_dir/5_3_eco_paths.rpt {report_checks -path_delay min_max -group_path_count 10 -digits 1}
+set start [clock seconds]
+write_db $flow_dir/5_3_eco_unchecked.odb
+extract $flow_dir/5_3_eco_unchecked.odb $flow_dir/5_3_eco.spef
+set after_figures [report_stage 5_3_eco]
 report_endpoint_summary 50 $report_dir/5_3_eco_endpoints.rpt
+elapsed "timing after repair" $start
 
-finish_stage 5_3_eco
+set electrical 0
+foreach scene {slow fast} {
+  incr electrical [dict get $after_figures $scene electrical]
+}
+if {$electrical} {
+  stage_fail "$electrical slew or capacitance violations remain (see $report_dir/5_3_eco_electrical_*.rpt)"
+}
+file rename -force $flow_dir/5_3_eco_unchecked.odb $flow_dir/5_3_eco.odb
+puts "STAGE DONE: 5_3_eco"

@@ -136,6 +136,66 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {![llength $misplaced]}] "ports on their sides: inputs west, outputs east, supplies on M9 [lrange $misplaced 0 4]"
 
+# pin map
+# the track origin and pitch come from the block's own track grid, and the snap repeats the floorplan's
+# floating-point arithmetic, because heights such as 102.0 um on M6 fall exactly between two tracks.
+set pin_length [expr {round(0.084 * $dbu)}]
+set expected {}
+set pin_faults {}
+set taken {}
+foreach group [pin_map] {
+  lassign $group edge layer first pitch ports
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [expr {$tech_layer eq "NULL" ? "NULL" : [$block findTrackGrid $tech_layer]}]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsY] != 1} {
+    lappend pin_faults "no single $layer track pattern"
+    continue
+  }
+  lassign [$grid getGridY] origin second
+  set offset [expr {$origin / double($dbu)}]
+  set track_pitch [expr {($second - $origin) / double($dbu)}]
+  set y $first
+  foreach port $ports {
+    set track_y [expr {$offset + $track_pitch * round(($y - $offset) / $track_pitch)}]
+    set centre [expr {round($track_y * $dbu)}]
+    set x0 [expr {$edge eq "west" ? $die_x0 : $die_x1 - $pin_length}]
+    set half_width [expr {[$tech_layer getWidth] / 2}]
+    set place [list $layer $x0 [expr {$centre - $half_width}] [expr {$x0 + $pin_length}] [expr {$centre + $half_width}]]
+    if {[dict exists $expected $port]} { lappend pin_faults "$port mapped twice" }
+    if {[dict exists $taken $place]} { lappend pin_faults "$port mapped onto [dict get $taken $place]" }
+    dict set expected $port $place
+    dict set taken $place $port
+    set y [expr {$y + $pitch}]
+  }
+}
+set signal_ports 0
+set off_map 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  set name [$bterm getName]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach pin [$bpin getBoxes] {
+      lappend shapes [list [[$pin getTechLayer] getName] {*}[box $pin]]
+    }
+  }
+  if {![dict exists $expected $name]} {
+    lappend pin_faults "$name not in the map"
+  } elseif {[llength $shapes] != 1} {
+    lappend pin_faults "$name has [llength $shapes] pin shapes"
+  } elseif {[lindex $shapes 0] ne [dict get $expected $name]} {
+    incr off_map
+    lappend pin_faults "$name at [lindex $shapes 0], mapped to [dict get $expected $name]"
+  }
+  dict unset expected $name
+}
+foreach port [dict keys $expected] {
+  lappend pin_faults "$port mapped but not in the block"
+}
+result [expr {$signal_ports && ![llength $pin_faults]}] \
+  "every signal port on its pin map track ($signal_ports ports, $off_map off it) [join [lrange $pin_faults 0 4] ", "]"
+
 # layers
 # signals route on M1 to M7, M8 and M9 carry the grid alone, and the stages route no higher than M7.
 set top_signal [lindex [split $signal_layers -] 1]

@@ -12,17 +12,7 @@ if {$corner ni {slow fast}} {
 # one corner in the session
 read_db $odb
 set tag [dict get {slow SS fast FF} $corner]
-foreach vt $vt_flavours {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    # the platform reads the 211120 release of the fast SIMPLE RVT library, not the later one beside it
-    foreach file [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] *_250407*] {
-      read_liberty $file
-    }
-  }
-}
-foreach ram $ram_masters {
-  read_liberty $platform/lib/NLDM/$ram.lib
-}
+read_one_corner $tag
 set block [ord::get_db_block]
 
 # a built tree leaves the clock port with a handful of loads
@@ -48,8 +38,10 @@ if {[info exists ::env(SPEF)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set parasitics "extracted from the routed wires"
 } else {
+  # clock wires on M5, as the flow estimates them
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 
 # latency at every register and macro clock pin
@@ -78,16 +70,61 @@ proc mean {values} {
 set insertion_min [tcl::mathfunc::min {*}$early]
 set insertion_max [tcl::mathfunc::max {*}$late]
 set skew [expr {$insertion_max - $insertion_min}]
+set late_spread [expr {$insertion_max - [tcl::mathfunc::min {*}$late]}]
 
-file mkdir build/reports
-set report build/reports/[file rootname [file tail $odb]]_clock_$corner.rpt
+set report_folder [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/reports"}]
+file mkdir $report_folder
+set report $report_folder/[file rootname [file tail $odb]]_clock_$corner.rpt
 set out [open $report w]
 puts $out "clock tree of $odb at the $corner corner, parasitics $parasitics"
 puts $out "[llength $late] register and macro clock pins"
 puts $out [format "insertion delay  min %.1f  mean %.1f  max %.1f ps" $insertion_min [mean $late] $insertion_max]
 puts $out [format "global skew      %.1f ps (latest late arrival less earliest early arrival)" $skew]
+puts $out [format "late spread      %.1f ps (latest less earliest late arrival, no derate between them)" $late_spread]
 foreach entry $macro_late {
   puts $out [format "macro clock      %-40s %.1f ps" {*}$entry]
+}
+
+# launch and capture latency on the worst register-to-register paths
+set ram_cells [get_cells -filter "ref_name =~ fakeram*"]
+set launch_pins [concat [all_registers -clock_pins] [get_pins -of_objects $ram_cells -filter "name == clk"]]
+set capture_pins [concat [all_registers -data_pins] [get_pins -of_objects $ram_cells -filter "direction == input && name != clk"]]
+set launch_names {}
+foreach pin $launch_pins { dict set launch_names [get_full_name $pin] 1 }
+set path_skew {}
+foreach {check delay launch_edge capture_edge} {setup max max min hold min min max} {
+  set path_ends [find_timing_paths -path_delay $delay -from $launch_pins -to $capture_pins \
+    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $path_ends]} {
+    stage_fail "no $check path between registers"
+  }
+  puts $out ""
+  puts $out "worst $check paths between registers, $launch_edge launch and $capture_edge capture arrival, skew as capture less launch"
+  puts $out [format "%8s %8s %8s %8s  %s" slack launch capture skew "launch clock pin -> endpoint"]
+  # names first, since a property query can free the path objects
+  set rows {}
+  foreach path_end $path_ends {
+    set start_pin ""
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[dict exists $launch_names [get_full_name $pin]]} { set start_pin [get_full_name $pin]; break }
+    }
+    lappend rows [list [sta::time_sta_ui [$path_end slack]] $start_pin [get_full_name [[$path_end path] pin]]]
+  }
+  foreach row $rows {
+    lassign $row slack start_pin endpoint
+    set cell [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+    set end_pin [get_pins -quiet [list $cell/CLK $cell/clk]]
+    if {$start_pin eq "" || [llength $end_pin] != 1} {
+      stage_fail "$check path to $endpoint has no launch or capture clock pin"
+    }
+    set launch [get_property [get_pins $start_pin] arrival_${launch_edge}_rise]
+    set capture [get_property $end_pin arrival_${capture_edge}_rise]
+    if {$launch eq "" || $capture eq ""} {
+      stage_fail "$check path to $endpoint has no clock arrival"
+    }
+    dict lappend path_skew $check [expr {$capture - $launch}]
+    puts $out [format "%8.1f %8.1f %8.1f %8.1f  %s -> %s" $slack $launch $capture [expr {$capture - $launch}] $start_pin $endpoint]
+  }
 }
 close $out
 tee -quiet -append -file $report {report_clock_skew -digits 1}
@@ -96,4 +133,10 @@ puts "FIGURE clock_insertion_min_${corner}_ps [format %.1f $insertion_min]"
 puts "FIGURE clock_insertion_mean_${corner}_ps [format %.1f [mean $late]]"
 puts "FIGURE clock_insertion_max_${corner}_ps [format %.1f $insertion_max]"
 puts "FIGURE clock_global_skew_${corner}_ps [format %.1f $skew]"
+puts "FIGURE clock_late_spread_${corner}_ps [format %.1f $late_spread]"
+foreach check {setup hold} {
+  set values [dict get $path_skew $check]
+  puts "FIGURE clock_path_skew_${check}_min_${corner}_ps [format %.1f [tcl::mathfunc::min {*}$values]]"
+  puts "FIGURE clock_path_skew_${check}_max_${corner}_ps [format %.1f [tcl::mathfunc::max {*}$values]]"
+}
 puts "report_clock: done, see $report"
