@@ -91,15 +91,22 @@ flow-ci: check-floorplan
 # verification
 
 SIGNOFF_DIR := build/signoff
+SIGNOFF_CORES ?= $(NUM_CORES)
+CASES_COPY := build/cases
 
 .PHONY: cases cases-check test-model bench reset-check signoff-function signoff-early ci
 
 cases:
 	python3 model/gen_cases.py
 
-# the committed cases must be what the generator writes
-cases-check: cases
-	git diff --exit-code --stat -- tests/cases
+# the committed cases must be what the generator writes. A copy of the model writes them under build/, so
+# the check needs no version control and leaves tests/cases as committed.
+cases-check:
+	rm -rf $(CASES_COPY)
+	mkdir -p $(CASES_COPY)/model
+	cp model/*.py $(CASES_COPY)/model
+	python3 $(CASES_COPY)/model/gen_cases.py > /dev/null
+	diff -rq tests/cases $(CASES_COPY)/tests/cases
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -111,10 +118,10 @@ reset-check:
 	scripts/reset_xcheck.sh
 
 signoff-function:
-	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_DIR)/function
+	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
 signoff-early: place
-	signoff run signoff/dsc.toml --early $(FLOW_DIR)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_DIR)/early
+	signoff run signoff/dsc.toml --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # sign-off of the final database, with the project's own checks beside it
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
@@ -141,7 +148,7 @@ layout-reports: final
 reserved-tracks: final
 	ODB=$(FINAL_ODB) NUM_CORES=4 scripts/reserved_track_timing.sh
 
-own-checks: scan-shift reset-check layout-reports
+own-checks: scan-shift reset-check layout-reports reserved-tracks
 
 # every part runs, and the target fails when any of them did
 signoff: final
@@ -150,4 +157,7 @@ signoff: final
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# only the flow's stages depend on each other, so make -j runs the flow beside the function checks, and the
+# early sign-off beside stitching and the floorplan check. NUM_CORES and SIGNOFF_CORES split the cores
+# between the flow and the sign-off runs.
 ci: cases-check test-model reset-check signoff-function flow-ci signoff-early

@@ -70,7 +70,7 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through scan stitching with the floorplan and scan chain check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through scan stitching with the floorplan and scan chain check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=2`, with the flow beside the sign-off runs on six cores |
 | `make bench` | the twelve bench runs in Verilator, outside sign-off |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
 | `make final` | the stages after placement: scan stitching, clock tree, global and detailed route, fill, GDS and the routed picture |
