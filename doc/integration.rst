@@ -1,14 +1,88 @@
 Jeonju-DSC integration notes
 ============================
 
-Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document.
+Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification.
+
+Views
+-----
+
+``make views`` writes the views below into ``build/views`` from the database of the Vt stage (``build/flow/7_vt.odb``) and its GDS. ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_DIR`` name another database, layout and folder. Each step runs in an OpenROAD session of its own, with its log in ``logs`` and its intermediate files (the raw abstract, the copy with buses) in ``work``. ``views.log`` records the database, each step's wall time and every view's size, and the script fails when a view is missing or empty. Each timing model is written in a session with only its own corner loaded, because a session with both corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The kit has one set of extraction rules, so the SS and FF parasitics come from the same extraction.
+
+==========================  ==========================================================================
+View                        How it is made
+==========================  ==========================================================================
+``dsc_top.gds``             copy of the GDS that the flow streamed from the database's DEF with the
+                            kit's cell layouts. The fakeram macros have no layout in the kit, so their
+                            cells are empty.
+``dsc_top.lef``             ``write_abstract_lef -bloat_occupied_layers``, then
+                            ``scripts/lef_obstructions.py``, which cuts every pin out of its layer's
+                            obstruction one pitch all round and leaves each reserved M7 track open
+                            0.048 um on either side. ``scripts/check_lef_tracks.py`` holds the LEF
+                            to the reserved tracks and to the pin shapes of the database.
+``dsc_top.v``               ``write_verilog``, the scan-inserted netlist without tap, filler and
+                            decap cells and without supply pins
+``dsc_top_func.sdc``        ``write_sdc`` after the functional constraints are read with both corners
+                            and the extracted parasitics loaded, so that each port delay names the
+                            register nearest the mean clock arrival as its reference pin
+``dsc_top_shift.sdc``       the same for the scan shift constraints
+``dsc_top_ss.spef``         ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` and the
+                            platform's via resistances, as at sign-off
+``dsc_top_ff.spef``         the same extraction
+``dsc_top_ss.lib``          ``write_timing_model`` with the SS libraries and ``dsc_top_ss.spef``, from
+                            ``dsc_top_func.sdc`` without ``set_driving_cell``, so that no driver delay
+                            is counted into the arcs
+``dsc_top_ff.lib``          the same at FF
+``buses/dsc_top_ss.spef``   extraction of a copy with a wire on every reserved M7 track over the die
+                            height, coupling kept down to 0.001 fF. The buses' own sections are left
+                            out, and the coupling to them stays listed against their nodes, so a
+                            reader that grounds coupling counts it once.
+``buses/dsc_top_ff.spef``   the same extraction
+``buses/dsc_top_ss.lib``    ``write_timing_model`` on that copy at SS, with the coupling to the buses
+                            counted twice on late paths and not at all on early ones (buses switching
+                            against and with the block's nets), and all other coupling once
+``buses/dsc_top_ff.lib``    the same at FF
+==========================  ==========================================================================
+
+Pin map
+-------
+
+Every signal pin lies on the west or the east edge, is 0.084 um long and one wire wide (0.024 um on M4, 0.032 um on M6), and is centred on a track of its layer. Buses run in bit order from south to north. Heights are measured from the die's south edge to the centre of the first pin of a group, and the next pin of a group follows at the pitch given.
+
+============================================================  ======  =====  =====================  ==========
+Ports, south to north                                         Edge    Layer  First pin (um)         Pitch (um)
+============================================================  ======  =====  =====================  ==========
+``scan_in[0]``, ``scan_in[1]``                                west    M4     20.988, 49.980
+``in_valid``, ``in_last``, ``in_data[0:127]``, ``in_ready``   west    M4     60.012                 0.384
+``scan_in[5]``, ``scan_in[6]``, ``scan_in[7]``                west    M4     121.980, 135.516,
+                                                                             155.004
+``scan_in[2]``, ``scan_en``, ``rst_n``, ``scan_in[3]``        west    M6     70.032, 74.000,
+                                                                             77.008, 80.016
+``desc_valid``, ``desc_data[0:31]``, ``desc_ready``           west    M6     83.984                 0.448
+``clk``                                                       west    M6     101.968
+``scan_in[4]``                                                west    M6     106.000
+``out_valid``, ``out_data[0:63]``, ``out_ready``              east    M4     120.012                0.384
+``scan_out[0]`` to ``scan_out[7]``                            east    M6     21.008, 50.000,
+                                                                             70.032, 86.992,
+                                                                             104.976, 122.000,
+                                                                             135.504, 155.024
+``VDD``, ``VSS``                                              top     M9     straps 1.6 um wide     25.2
+============================================================  ======  =====  =====================  ==========
+
+The stream buses take every eighth M4 track, so the top level has seven free tracks between two pins.
 
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry.
 
-``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high. After each reset the DMA must finish any packet that the reset cut and send a one-beat null packet before the first layer descriptor, and must answer no tile request made before the reset.
+``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
+
+Rules for the DMA
+-----------------
+
+- After each reset the DMA must finish any packet that the reset cut and then send a one-beat null packet before the first layer descriptor. The decoder drops beats up to the next ``in_last`` after a reset, so a descriptor sent first would be lost.
+- The DMA must answer no tile request made before the reset.
+- A refused pass returns the refused word 0xC000_0000 (last and refused flags set) on the descriptor port and no tile request. The DMA returns no tile for it and may send the next pass's configuration at once. The rest of the refused pass's configuration packets are dropped.
 
 Port budgets
 ------------
@@ -31,14 +105,19 @@ In scan shift (100 MHz) every port has 5 ns. The budgets assume a ``BUFx2_ASAP7_
 Metal and the reserved M7 tracks
 --------------------------------
 
-The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carry only its power grid. Every third vertical M7 track across the block, counted from the first M7 track at the block's west edge, is left free for the top level's ISP-to-memory buses: the block places no shape on those tracks, its power vias included, and its LEF leaves them unobstructed. Note that the block is timed with those tracks empty. The top level's wires on them add sidewall capacitance and crosstalk to the block's M7 nets beside them, so the timing views must be checked with them filled before the top closes (see the specification's floorplan section).
+The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carry only its power grid. Every third vertical M7 track across the block, at 0.016 + 0.192 k um from the block's west edge, is left free for the top level's ISP-to-memory buses. The block places no shape and no V6 or V7 cut within 0.048 um of such a track's centre line, and the LEF obstructs M7 only in the stripes between reserved tracks. The block is closed in a copy with a wire on every reserved track as well, switching in the same and in the opposite direction, and the bus-loaded SPEF and timing models come from that copy. The top level should time the block with those views wherever its buses run.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with block pins on M9. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels.
+The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels.
 
 Test
 ----
 
-Scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` as shift enable and as the test enable of every clock gate. ``scan_en`` must be held low in functional operation.
+Scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` as shift enable and as the test enable of every clock gate. ``scan_en`` must be held low in functional operation. The scan flops have only an inverted output, so a chain of odd length inverts from end to end.
+
+Estimates
+---------
+
+The fakeram macros come with one typical timing view, which serves every corner, and with no layout. Their timing, their leakage and the power figures that count them are estimates.

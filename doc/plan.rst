@@ -259,20 +259,20 @@ Pins
 
 The pin map is fixed in the floorplan stage, so the hand-off LEF does not move with the netlist. Each bus is in bit order from south to north, and each interface faces the unit that uses it. The input stream spans the decoder's rows in the control band, the descriptor port the tile scheduler's, and the output stream the output FIFO's in the east band. Each ``scan_in[i]`` and ``scan_out[i]`` stands at the height of chain i's band, so that a chain's first and last links are short. Heights are those of the placement of run 013, and a pin is snapped to the nearest track of its layer.
 
-==========================================================  ======  =====  ================  =========
-Ports, south to north                                       Edge    Layer  First pin (um)    Pitch (um)
-==========================================================  ======  =====  ================  =========
-``scan_in[0]``, ``scan_in[1]``                              west    M4     21.0, 50.0
-``in_valid``, ``in_last``, ``in_data[0:127]``, ``in_ready`` west    M4     60.0              0.384
-``scan_in[5]``, ``scan_in[6]``, ``scan_in[7]``              west    M4     122.0, 135.5, 155.0
-``scan_in[2]``, ``scan_en``, ``rst_n``, ``scan_in[3]``      west    M6     70.0, 74.0, 77.0, 80.0
-``desc_valid``, ``desc_data[0:31]``, ``desc_ready``         west    M6     84.0              0.448
-``clk``                                                     west    M6     102.0
-``scan_in[4]``                                              west    M6     106.0
-``out_valid``, ``out_data[0:63]``, ``out_ready``            east    M4     120.0             0.384
-``scan_out[0]`` to ``scan_out[7]``                          east    M6     21.0, 50.0, 70.0, 87.0, 105.0, 122.0, 135.5, 155.0
-``VDD``, ``VSS``                                            M9 straps
-==========================================================  ======  =====  ================  =========
+============================================================  ======  =====  ==========  =================
+Ports, south to north                                         Edge    Layer  Pitch (um)  First pins (um)
+============================================================  ======  =====  ==========  =================
+``scan_in[0]``, ``scan_in[1]``                                west    M4                 21.0, 50.0
+``in_valid``, ``in_last``, ``in_data[0:127]``, ``in_ready``   west    M4     0.384       60.0
+``scan_in[5]``, ``scan_in[6]``, ``scan_in[7]``                west    M4                 122.0, 135.5, 155.0
+``scan_in[2]``, ``scan_en``, ``rst_n``, ``scan_in[3]``        west    M6                 70.0, 74.0, 77.0, 80.0
+``desc_valid``, ``desc_data[0:31]``, ``desc_ready``           west    M6     0.448       84.0
+``clk``                                                       west    M6                 102.0
+``scan_in[4]``                                                west    M6                 106.0
+``out_valid``, ``out_data[0:63]``, ``out_ready``              east    M4     0.384       120.0
+``scan_out[0]`` to ``scan_out[7]``                            east    M6                 21.0, 50.0, 70.0, 87.0, 105.0, 122.0, 135.5, 155.0
+``VDD``, ``VSS``                                              top     M9                 straps
+============================================================  ======  =====  ==========  =================
 
 Heights count from the die's south edge to the pin's centre line. Each signal pin is 0.084 um long and one wire wide (0.024 um on M4, 0.032 um on M6).
 
@@ -320,21 +320,21 @@ Implementation
 
 Synthesis runs in OpenROAD-flow-scripts, and every later stage is a script of the project's in ``flow/``. Each stage starts from the database of the one before and writes its own, and ``make`` runs a stage again only when the hash of its inputs changes.
 
-============  ====================  ===============================================================
-Stage         Database              Work
-============  ====================  ===============================================================
-1_synth       ``1_synth.v``         synthesis at SS, all three Vt flavours mapped
-2_1_floorplan ``2_1_floorplan.odb`` outline, macros, keep-outs, rows, taps, tracks
-2_2_scan      ``2_2_scan.odb``      every flop replaced by its scan twin
-2_3_pdn       ``2_3_pdn.odb``       power grid
-3_place       ``3_place.odb``       placement, port buffers, setup repair
-3_stitch      ``3_stitch.odb``      scan chains stitched by location
-4_cts         ``4_cts.odb``         clock tree, setup repair at SS, hold repair at SS and FF
-5_1_groute    ``5_1_groute.odb``    global route, repair on routed estimates
-5_2_droute    ``5_2_droute.odb``    detailed route
-5_3_eco       ``5_3_eco.odb``       repair on extracted parasitics, changed nets routed again
-6_final       ``6_final.odb``       fill cells, DEF, netlist and GDS
-============  ====================  ===============================================================
+==============  ======================  ===============================================================
+Stage           Database                Work
+==============  ======================  ===============================================================
+1_synth         ``1_synth.v``           synthesis at SS, all three Vt flavours mapped
+2_1_floorplan   ``2_1_floorplan.odb``   outline, macros, keep-outs, rows, taps, tracks
+2_2_scan        ``2_2_scan.odb``        every flop replaced by its scan twin
+2_3_pdn         ``2_3_pdn.odb``         power grid
+3_place         ``3_place.odb``         placement, port buffers, setup repair
+3_stitch        ``3_stitch.odb``        scan chains stitched by location
+4_cts           ``4_cts.odb``           clock tree, setup repair at SS, hold repair at SS and FF
+5_1_groute      ``5_1_groute.odb``      global route, repair on routed estimates
+5_2_droute      ``5_2_droute.odb``      detailed route
+5_3_eco         ``5_3_eco.odb``         repair on extracted parasitics, changed nets routed again
+6_final         ``6_final.odb``         fill cells, DEF, netlist and GDS
+==============  ======================  ===============================================================
 
 Scan chains
 ~~~~~~~~~~~
@@ -358,17 +358,17 @@ Own checks
 
 The sign-off command judges function, logic, layout, decks and timing. The project's own scripts report what it does not measure.
 
-=================================  ==============================================================
-Script                             Measures
-=================================  ==============================================================
-``scripts/scan_shift.sh``          shift through every chain of a gate-level netlist
-``scripts/reset_xcheck.sh``        four-state reset simulation in Icarus, no unknown control output
-``scripts/report_utilization.tcl`` cell, tap, fill and macro areas and utilization
-``scripts/report_clock.tcl``       clock insertion delay and skew at one corner a session
-``scripts/check_m7_reserved.tcl``  no shape of the block on a reserved M7 track
-``scripts/report_vt.tcl``          Vt mix by cell count (SLVT at most 28%, RVT at least 30%)
-``scripts/report_leakage.tcl``     cell leakage at TT by Vt flavour, macros apart
-=================================  ==============================================================
+===================================  ================================================================
+Script                               Measures
+===================================  ================================================================
+``scripts/scan_shift.sh``            shift through every chain of a gate-level netlist
+``scripts/reset_xcheck.sh``          four-state reset simulation in Icarus, no unknown control output
+``scripts/report_utilization.tcl``   cell, tap, fill and macro areas and utilization
+``scripts/report_clock.tcl``         clock insertion delay and skew at one corner a session
+``scripts/check_m7_reserved.tcl``    no shape of the block on a reserved M7 track
+``scripts/report_vt.tcl``            Vt mix by cell count (SLVT at most 28%, RVT at least 30%)
+``scripts/report_leakage.tcl``       cell leakage at TT by Vt flavour, macros apart
+===================================  ================================================================
 
 Hand-off views
 ~~~~~~~~~~~~~~
