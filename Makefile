@@ -78,7 +78,7 @@ final: eco
 # hand-off views
 .PHONY: views views-trial
 views: final
-	NUM_CORES=$(NUM_CORES) scripts/write_views.sh
+	VIEWS_ODB=$(FLOW_DIR)/6_final.odb NUM_CORES=$(NUM_CORES) scripts/write_views.sh
 
 views-trial:
 	NUM_CORES=$(NUM_CORES) scripts/write_views.sh --trial

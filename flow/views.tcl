@@ -1,55 +1,169 @@
 source flow/common.tcl
 
-# hand-off views
-# CORNER=none writes the abstract, netlist, parasitics and SDC. Each timing model is written in a session
-# with only its own corner loaded, because with both loaded the fast model gets the slow clock-to-output.
-set views_dir build/views
-set work_dir $views_dir/work
-foreach name {CORNER VIEWS_ODB} {
+# hand-off views, one step a session
+# Each timing model is written in a session with only its own corner loaded, because with both loaded the
+# fast model gets the slow clock-to-output.
+foreach name {VIEWS_STEP VIEWS_ODB VIEWS_DIR} {
   if {![info exists ::env($name)]} {
     stage_fail "views: $name is not set"
   }
 }
-set corner $::env(CORNER)
+set step $::env(VIEWS_STEP)
 set design_odb $::env(VIEWS_ODB)
-set timing_sdc $work_dir/dsc_func_views.sdc
-set spef $views_dir/dsc_top.spef
+set views_dir $::env(VIEWS_DIR)
+set trial [expr {[info exists ::env(VIEWS_TRIAL)] && $::env(VIEWS_TRIAL)}]
+set work_dir $views_dir/work
+set bus_dir $views_dir/buses
+set bus_odb $work_dir/buses.odb
+set bus_prefix reserved_m7_
+set switching_spef $work_dir/buses_switching.spef
+set model_sdc $work_dir/dsc_func_views.sdc
 set rc_rules $platform/rcx_patterns.rules
-foreach file [list $design_odb $timing_sdc $rc_rules] {
+
+set steps {extract func shift slow fast buses buses_slow buses_fast}
+if {$step ni $steps} {
+  stage_fail "views: VIEWS_STEP must be one of [join $steps {, }], not '$step'"
+}
+if {$trial && [string match buses* $step]} {
+  stage_fail "views: a placed-only trial has no bus-loaded views"
+}
+foreach file [list $design_odb $rc_rules] {
   if {![file exists $file]} {
     stage_fail "views: $file is missing"
   }
 }
+file mkdir $work_dir $bus_dir
 
-set tags {none SS slow SS fast FF}
-if {![dict exists $tags $corner]} {
-  stage_fail "views: CORNER must be none, slow or fast, not $corner"
-}
-set tag [dict get $tags $corner]
-read_db $design_odb
-read_one_corner $tag
-set block [ord::get_db_block]
-
-# a routed database is extracted, a placed one estimated
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+proc is_routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      return 1
+    }
   }
+  return 0
 }
 
 # the tree is built once the clock port drives buffers alone
-set tree_built 1
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-    set tree_built 0
+proc tree_built {block} {
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# cut resistance
+# the extractor reads it from the technology, where the kit's LEF leaves it at zero, so the cut layers
+# take the platform's via values, as at sign-off
+proc set_cut_resistance {} {
+  global platform
+  set in [open $platform/setRC.tcl]
+  set text [read $in]
+  close $in
+  set tech [ord::get_db_tech]
+  set cuts {}
+  foreach {-> layer kohms} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      stage_fail "views: $platform/setRC.tcl names the cut layer $layer, which the technology lacks"
+    }
+    $cut setResistance [expr {$kohms * 1000.0}]
+    lappend cuts $layer
+  }
+  if {![llength $cuts]} {
+    stage_fail "views: no via resistance in $platform/setRC.tcl"
+  }
+  return $cuts
+}
+
+proc write_spef_checked {spef} {
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    stage_fail "views: no SPEF written to $spef"
   }
 }
-puts "views: $design_odb, [expr {$routed ? {routed} : {not routed}}], clock tree [expr {$tree_built ? {built} : {not built}}], $tag Liberty"
 
-if {$corner eq "none"} {
+# drivers without parasitics
+# an output with no load has no wire, so the SPEF has no section for it
+proc check_annotation {spef} {
+  set block [ord::get_db_block]
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> count pins partial]} {
+    stage_fail "views: can't read the annotation report:\n$annotation"
+  }
+  set missing {}
+  foreach pin [split [string trim $pins] "\n"] {
+    set pin [string trim $pin]
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} {
+      set term [$block findBTerm $pin]
+    }
+    if {$term eq "NULL"} {
+      lappend missing $pin
+      continue
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend missing $pin
+    }
+  }
+  if {[llength $missing] || $partial > 0} {
+    stage_fail "views: $spef leaves [llength $missing] loaded drivers and $partial partly without parasitics, for example [lindex $missing 0]"
+  }
+  puts "views: every loaded driver annotated from $spef"
+}
+
+proc estimate_from_placement {} {
+  global platform design_odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "views: parasitics estimated from placement of $design_odb"
+}
+
+# constraints
+# the port budgets count from the mean arrival of the built tree, so the SDC must see it as built
+proc read_mode_constraints {sdc block check} {
+  set built [tree_built $block]
+  if {$built} {
+    set ::clock_tree_built 1
+  }
+  read_constraints $sdc
+  if {$check} {
+    check_constraints
+  }
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
+  puts "views: $sdc read, clock tree [expr {$built ? {built} : {not built}}]"
+}
+
+# abstract, netlist and parasitics
+if {$step eq "extract"} {
+  read_db $design_odb
+  set block [ord::get_db_block]
+  set routed [is_routed $block]
+  if {!$routed && !$trial} {
+    stage_fail "views: $design_odb is not routed"
+  }
   write_abstract_lef -bloat_occupied_layers $work_dir/dsc_top_raw.lef
+
+  # pins as placed, in dbu from the die's lower left corner, for the LEF check
+  set die [$block getDieArea]
+  set out [open $work_dir/pins.txt w]
+  puts $out "dbu [$block getDbUnitsPerMicron]"
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $out [list [$bterm getName] [[$box getTechLayer] getName] \
+          [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+          [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+      }
+    }
+  }
+  close $out
 
   # taps, fillers and decaps are physical only
   set physical {}
@@ -59,45 +173,220 @@ if {$corner eq "none"} {
       lappend physical [$master getName]
     }
   }
-  puts "views: netlist without [join $physical {, }]"
   write_verilog -remove_cells $physical $views_dir/dsc_top.v
-}
+  puts "views: netlist without [join [lsort $physical] {, }]"
 
-# parasitics
-if {$routed && $corner eq "none"} {
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef
-  puts "views: parasitics extracted with [file tail $rc_rules], written to $spef"
-} elseif {$routed} {
-  if {![file exists $spef]} {
-    stage_fail "views: $spef is missing, so the corner-free part has not run"
+  # extract_parasitics re-encodes every wire it reads, so nothing is written from the database after it
+  if {$routed && !$trial} {
+    set cuts [set_cut_resistance]
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef_checked $views_dir/dsc_top_ss.spef
+    file copy -force $views_dir/dsc_top_ss.spef $views_dir/dsc_top_ff.spef
+    puts "views: parasitics extracted with [file tail $rc_rules], cut resistance of [join $cuts {, }] from setRC.tcl, written to dsc_top_ss.spef and dsc_top_ff.spef"
   }
-  read_spef $spef
-  puts "views: parasitics read from $spef"
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  puts "views: parasitics estimated from placement, since $design_odb has no routing"
+  puts "STAGE DONE: views $step"
+  exit 0
 }
 
-# constraints
-# the port budgets count from the mean arrival of the built tree, so the SDC must see it as built.
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
-read_constraints $timing_sdc
-check_constraints
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
+# constraints of one mode, with both corners loaded
+# at_mean_arrival picks the register nearest the mean clock arrival at every corner loaded
+if {$step in {func shift}} {
+  read_db $design_odb
+  set block [ord::get_db_block]
+  read_corner_libs
+  if {$trial} {
+    estimate_from_placement
+  } else {
+    foreach scene {slow fast} tag {ss ff} {
+      read_spef -corner $scene $views_dir/dsc_top_$tag.spef
+    }
+  }
+  # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so check_setup
+  # is left to the functional mode
+  read_mode_constraints constraints/dsc_$step.sdc $block [expr {$step eq "func"}]
+  set sdc $views_dir/dsc_top_$step.sdc
+  write_sdc -no_timestamp $sdc
+
+  # each derate on a macro is written once for each corner's library
+  set in [open $sdc]
+  set lines [split [read -nonewline $in] "\n"]
+  close $in
+  set seen {}
+  set out [open $sdc w]
+  foreach line $lines {
+    if {[string match set_timing_derate* $line]} {
+      if {[dict exists $seen $line]} continue
+      dict set seen $line 1
+    }
+    puts $out $line
+  }
+  close $out
+  puts "STAGE DONE: views $step"
+  exit 0
 }
 
-if {$corner eq "none"} {
-  write_sdc -no_timestamp $views_dir/dsc_top.sdc
-} else {
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  set model [string tolower $tag]
-  write_timing_model -library_name dsc_top_$model -cell_name dsc_top $views_dir/dsc_top_$model.lib
+# buses on the reserved tracks
+# the copy carries a wire on every reserved M7 track over the die height. The buses have no pins, so
+# their sections in the SPEF have an empty connection list, which read_spef rejects. They are taken out,
+# and the coupling that the block's nets list against them stays in.
+if {$step eq "buses"} {
+  read_db $design_odb
+  set block [ord::get_db_block]
+  if {![is_routed $block]} {
+    stage_fail "views: $design_odb is not routed"
+  }
+  foreach net [$block getNets] {
+    if {[string match $bus_prefix* [$net getName]]} {
+      stage_fail "views: $design_odb already holds the bus net [$net getName]"
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m7 [[$block getTech] findLayer M7]
+  set half [expr {[$m7 getWidth] / 2}]
+  set pitch [expr {round(0.192 * $dbu)}]
+  set encoder [odb::dbWireEncoder]
+  set buses {}
+  for {set x [expr {[$die xMin] + round(0.016 * $dbu)}]} {$x + $half <= [$die xMax]} {incr x $pitch} {
+    set net [odb::dbNet_create $block $bus_prefix[llength $buses]]
+    if {$net eq "NULL"} {
+      stage_fail "views: can't create the bus net $bus_prefix[llength $buses]"
+    }
+    $net setSigType SIGNAL
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $m7 ROUTED
+    $encoder addPoint $x [expr {[$die yMin] + $half}]
+    $encoder addPoint $x [expr {[$die yMax] - $half}]
+    $encoder end
+    lappend buses $net
+  }
+  if {![llength $buses]} {
+    stage_fail "views: no bus added to $design_odb"
+  }
+  file delete $bus_odb
+  write_db $bus_odb
+
+  # coupling under the threshold is grounded and could no longer be scaled for switching buses, and the
+  # default of 0.1 fF grounds most of the coupling to them
+  set cuts [set_cut_resistance]
+  suppress_message RCX 114
+  set all_nets $work_dir/buses_all_nets.spef
+  extract_parasitics -ext_model_file $rc_rules -coupling_threshold 0.001
+  write_spef_checked $all_nets
+
+  # bus sections out
+  # The second copy is for the timing models. It keeps only the coupling to the buses, so that a
+  # coupling factor applies to the buses alone, and grounds all other coupling on the node of the net
+  # that lists it.
+  set in [open $all_nets]
+  set out [open $bus_dir/dsc_top_ss.spef w]
+  set switching [open $switching_spef w]
+  set bus_ids {}
+  set removed 0
+  set unplaced 0
+  set skip 0
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {$line eq "*END"} {
+        set skip 0
+      }
+      continue
+    }
+    if {[string index $line 0] eq "*"} {
+      set keyword [lindex [split $line] 0]
+      if {$keyword eq "*D_NET"} {
+        set net_id [lindex [split $line] 1]
+        if {[dict exists $bus_ids $net_id]} {
+          set skip 1
+          incr removed
+          continue
+        }
+        set pins {}
+      } elseif {$keyword in {*CONN *CAP *RES *END}} {
+        set section $keyword
+      } elseif {$section eq "*CONN" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
+        dict set pins $pin 1
+      } elseif {[string first $bus_prefix $line] >= 0 && [regexp {^(\*\d+) (\S+)$} $line -> id name]} {
+        dict set bus_ids $id $name
+      }
+      puts $out $line
+      puts $switching $line
+      continue
+    }
+    puts $out $line
+    if {$section eq "*CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)\s*$} $line -> index first second value]} {
+      set first_net [lindex [split $first :] 0]
+      set second_net [lindex [split $second :] 0]
+      if {![dict exists $bus_ids $first_net] && ![dict exists $bus_ids $second_net]} {
+        if {$first_net eq $net_id || [dict exists $pins $first]} {
+          set line "$index $first $value"
+        } elseif {$second_net eq $net_id || [dict exists $pins $second]} {
+          set line "$index $second $value"
+        } else {
+          incr unplaced
+        }
+      }
+    }
+    puts $switching $line
+  }
+  close $in
+  close $out
+  close $switching
+  file delete $all_nets
+  if {$removed != [llength $buses]} {
+    stage_fail "views: $removed bus nets found in the SPEF of [llength $buses] buses"
+  }
+  if {$unplaced} {
+    stage_fail "views: $unplaced coupling capacitors have no node on the net that lists them"
+  }
+  file copy -force $bus_dir/dsc_top_ss.spef $bus_dir/dsc_top_ff.spef
+  puts "views: [llength $buses] buses on M7 in $bus_odb, extracted with [file tail $rc_rules], cut resistance of [join $cuts {, }] from setRC.tcl, coupling threshold 0.001 fF, written to buses/dsc_top_ss.spef and buses/dsc_top_ff.spef"
+  puts "STAGE DONE: views $step"
+  exit 0
 }
-puts "STAGE DONE: views $corner"
+
+# timing model of one corner
+# the constraints are the functional SDC as written above, less set_driving_cell, so that the written
+# SDC is read back once before it is handed over
+if {![file exists $model_sdc]} {
+  stage_fail "views: $model_sdc is missing"
+}
+set corner [regsub {^buses_} $step {}]
+set tag [dict get {slow SS fast FF} $corner]
+set model [string tolower $tag]
+if {[string match buses* $step]} {
+  if {![file exists $bus_odb] || ![file exists $switching_spef]} {
+    stage_fail "views: $bus_odb or $switching_spef is missing, so the buses step has not run"
+  }
+  read_db $bus_odb
+  read_one_corner $tag
+
+  # the buses switch with early paths and against late ones: their coupling counts 0 times on the
+  # early side and twice on the late side, all other coupling once. read_spef scales only the
+  # coupling that it keeps.
+  read_spef -min -keep_capacitive_coupling -coupling_reduction_factor 0 $switching_spef
+  read_spef -max -keep_capacitive_coupling -coupling_reduction_factor 2 $switching_spef
+  check_annotation $switching_spef
+  set library dsc_top_${model}_buses
+  set lib_file $bus_dir/dsc_top_$model.lib
+} else {
+  read_db $design_odb
+  read_one_corner $tag
+  if {$trial} {
+    estimate_from_placement
+  } else {
+    read_spef $views_dir/dsc_top_$model.spef
+    check_annotation $views_dir/dsc_top_$model.spef
+  }
+  set library dsc_top_$model
+  set lib_file $views_dir/dsc_top_$model.lib
+}
+set block [ord::get_db_block]
+read_mode_constraints $model_sdc $block 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+file delete $lib_file
+write_timing_model -library_name $library -cell_name dsc_top $lib_file
+puts "views: $tag model written to $lib_file"
+puts "STAGE DONE: views $step"

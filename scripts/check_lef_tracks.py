@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # reserved M7 tracks in the hand-off LEF
-# usage: check_lef_tracks.py LEF
+# usage: check_lef_tracks.py LEF [PINS]
 # The top level owns every third M7 track, at 0.016 + 0.192 k um from the block's west edge, and needs
 # 0.048 um either side of each centre line free. The rest of M7 over the block must stay obstructed, and
-# no pin may lie under an obstruction of its own layer.
+# no pin may lie under an obstruction of its own layer. PINS lists the pin shapes of the database, as
+# views.tcl writes them, and the LEF's pins must be exactly those.
 
+import re
 import sys
+from collections import Counter
 from fractions import Fraction
 
 FIRST = Fraction("0.016")
@@ -13,13 +16,41 @@ PITCH = Fraction("0.192")
 CLEARANCE = Fraction("0.048")
 
 
+def compare_pins(path, pins, placed_path):
+    lines = open(placed_path).read().splitlines()
+    if not lines or not re.fullmatch(r"dbu \d+", lines[0]):
+        sys.exit(f"{placed_path}: no dbu line")
+    dbu = int(lines[0].split()[1])
+    placed = Counter()
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if len(words) != 6:
+            sys.exit(f"{placed_path}:{number}: unreadable pin shape")
+        placed[(words[0].strip("{}"), words[1], *(int(word) for word in words[2:]))] += 1
+    if not placed:
+        sys.exit(f"{placed_path}: no pin shape")
+    written = Counter()
+    for number, layer, box, name in pins:
+        scaled = [value * dbu for value in box]
+        if any(value.denominator != 1 for value in scaled):
+            return [f"line {number}: pin {name} is off the database grid"]
+        written[(name, layer, *(int(value) for value in scaled))] += 1
+    errors = []
+    for shape in sorted((placed - written).keys()):
+        errors.append(f"pin {shape[0]} on {shape[1]} at {[value / dbu for value in shape[2:]]} is missing")
+    for shape in sorted((written - placed).keys()):
+        errors.append(f"pin {shape[0]} on {shape[1]} at {[value / dbu for value in shape[2:]]} is not in the database")
+    return errors
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_lef_tracks.py LEF")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: check_lef_tracks.py LEF [PINS]")
     path = sys.argv[1]
     width = None
     section = None
     layer = None
+    pin = None
     obstructions = {}
     pins = []
     for number, line in enumerate(open(path), 1):
@@ -32,6 +63,7 @@ def main():
             sys.exit(f"{path}:{number}: origin other than 0 0")
         elif words[0] in ("PIN", "OBS"):
             section, layer = words[0], None
+            pin = words[1] if words[0] == "PIN" and len(words) > 1 else None
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT":
@@ -41,7 +73,7 @@ def main():
             if section == "OBS":
                 obstructions.setdefault(layer, []).append((number, box))
             elif section == "PIN":
-                pins.append((number, layer, box))
+                pins.append((number, layer, box, pin))
             else:
                 sys.exit(f"{path}:{number}: RECT outside PIN and OBS")
         elif words[0] == "POLYGON":
@@ -87,17 +119,22 @@ def main():
                 errors.append(f"M7 obstructions overlap at x {float(other[0])}, y {float(other[1])}")
 
     # pins reachable
-    for number, layer, (x0, y0, x1, y1) in pins:
+    for number, layer, (x0, y0, x1, y1), _ in pins:
         for _, (a0, b0, a1, b1) in obstructions.get(layer, []):
             if a0 < x1 and x0 < a1 and b0 < y1 and y0 < b1:
                 errors.append(f"line {number}: pin shape on {layer} lies under an obstruction")
                 break
 
+    # pins as placed
+    if len(sys.argv) == 3:
+        errors += compare_pins(path, pins, sys.argv[2])
+
     for error in errors[:20]:
         print(f"{path}: {error}")
     if errors:
         sys.exit(f"check_lef_tracks: FAIL, {len(errors)} errors in {path}")
-    print(f"check_lef_tracks: PASS, {len(centres)} reserved M7 tracks free, {len(m7)} M7 obstructions, {len(pins)} pin shapes clear")
+    matched = ", as placed" if len(sys.argv) == 3 else ""
+    print(f"check_lef_tracks: PASS, {len(centres)} reserved M7 tracks free, {len(m7)} M7 obstructions, {len(pins)} pin shapes clear{matched}")
 
 
 if __name__ == "__main__":
