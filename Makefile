@@ -77,8 +77,8 @@ final: eco
 
 # hand-off views
 .PHONY: views views-trial
-views: final
-	VIEWS_ODB=$(FLOW_DIR)/6_final.odb NUM_CORES=$(NUM_CORES) scripts/write_views.sh
+views: vt
+	VIEWS_ODB=$(FLOW_DIR)/7_vt.odb NUM_CORES=$(NUM_CORES) scripts/write_views.sh
 
 views-trial:
 	NUM_CORES=$(NUM_CORES) scripts/write_views.sh --trial
@@ -150,11 +150,36 @@ reserved-tracks: final
 
 own-checks: scan-shift reset-check layout-reports reserved-tracks
 
+# Vt stage: an ECO on the final database, with a sign-off of its own
+VT_ODB := $(FLOW_DIR)/7_vt.odb
+
+.PHONY: vt signoff-vt vt-reports port-timing
+
+vt: final
+	$(call stage,7_vt,flow/vt.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb,\
+	  $(OPENROAD) flow/vt.tcl)
+
+signoff-vt: vt
+	signoff run signoff/dsc_vt.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/vt
+
+vt-reports: vt
+	ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/check_m7_reserved.tcl
+	ODB=$(VT_ODB) SLVT_MAX_PCT=28 RVT_MIN_PCT=30 $(OWN_OPENROAD) scripts/report_vt.tcl
+	ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/report_leakage.tcl
+	ODB=$(VT_ODB) NUM_CORES=4 scripts/reserved_track_timing.sh
+
+# the hand-off models against the block's own port timing
+port-timing: views
+	CORNER=slow $(OWN_OPENROAD) scripts/check_port_timing.tcl
+	CORNER=fast $(OWN_OPENROAD) scripts/check_port_timing.tcl
+
 # every part runs, and the target fails when any of them did
-signoff: final
+signoff: vt
 	@status=0; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-vt || status=1; \
+	$(MAKE) -k vt-reports || status=1; \
 	exit $$status
 
 # only the flow's stages depend on each other, so make -j runs the flow beside the function checks, and the

@@ -1,0 +1,93 @@
+Jeonju-DSC Vt mix and leakage
+=============================
+
+Jeonju-DSC is closed with whatever threshold flavours the flow needs, and its leakage is then recovered on the closed, routed database by the Vt stage ``dsc_vt``. The stage moves cells from SLVT to LVT and from LVT to RVT wherever the slack at both corners allows it, and changes nothing else. Cell leakage is given at TT (0.7 V, 25 C). The limits on the mix are the specification's: SLVT at most 28% and RVT at least 30% of placed cells, with taps, fill and decap not counted.
+
+The Vt stage
+------------
+
+``flow/vt.tcl`` reads the final database of the ``dsc`` flow (``6_final.odb``) and writes ``7_vt.odb`` with its DEF, netlist, parasitics and GDS. The three flavours of every ASAP7 cell have the same size, site, pin shapes and obstructions and differ only in their implant layers. The stage checks this on all 212 cells of the kit before it changes any, so a swap moves no wire and the routing is kept as it is. Fill cells then take the flavour of the cell on their left, as the fill step placed them, so that no narrow implant island is left between two changed cells.
+
+Timing is taken in one session with the SS and FF corners, on parasitics extracted from the routed wires and read for each corner. The functional constraints are read with ``scan_en`` left free, so that the shift paths' hold checks stand beside the functional paths, and no path starts at ``scan_en``, which is constant in both modes. A swap must keep these margins:
+
+==============  ==========  ==========================================================
+Check           Margin      Held at
+==============  ==========  ==========================================================
+setup           12 ps       SS and FF
+hold            15 ps       SS and FF
+slew and load   Liberty     every pin that was within its limit before the stage
+==============  ==========  ==========================================================
+
+The hold margin covers the top level's buses on the reserved M7 tracks, which cost about 10 ps of hold at SS when they switch against the block's nets beside them (the design review's R14). An endpoint that was already under a margin before the stage must not lose more than 0.1 ps.
+
+The clock network, from ``clk`` through the tree's buffers and the clock gates to the register clock pins, keeps its cells, so insertion and skew are those of the closed database. Every other cell may change. The stage first moves SLVT cells to LVT, because in the closed database an SLVT cell leaks on average about 7 times as much as an LVT cell and 95 times as much as an RVT cell, and then moves LVT cells to RVT. Data-path cells go before registers in each of the two steps. The registers of the closed database (11,138 scan flops) and its 20 clock gates are all RVT already, so in practice only data-path cells change.
+
+Within a step the cells are taken in batches by their spare setup slack beyond the margin (100, 40, 20, 8 and 0 ps), and each batch is timed again. Where a batch breaks a margin, the stage undoes swaps in rounds until none is broken: first only as many of the batch's cells on each failing path as the lost slack calls for, then all of them with the batch's cells that load the path's nets, and last the batch's cells in the endpoint's fan-in. A batch that still breaks a margin after ten rounds is undone whole. A cell whose own swap was undone keeps its flavour for the rest of that step.
+
+Results
+-------
+
+The stage ran on the closed database of run 013, in run 017 (see Runs). Leakage is given by ``scripts/report_leakage.tcl`` and the mix by ``scripts/report_vt.tcl``.
+
+=========  ================  ================  ===================  ===================
+Flavour    Cells, closed     Cells, Vt stage   Leakage at TT,       Leakage at TT,
+           (run 013)         (run 017)         closed (run 013)     Vt stage (run 017)
+=========  ================  ================  ===================  ===================
+SLVT       16,788 (15.41%)   1,229 (1.13%)     168.6 uW             13.1 uW
+LVT        8,784 (8.06%)     9,053 (8.31%)     12.3 uW              12.0 uW
+RVT        83,366 (76.53%)   98,656 (90.56%)   8.8 uW               10.4 uW
+cells      108,938           108,938           189.7 uW             35.5 uW
+macros                                         902.3 uW (estimate)  902.3 uW (estimate)
+=========  ================  ================  ===================  ===================
+
+Cell leakage falls from 189.7 to 35.5 uW, by 81%, and the mix ends far inside its limits. The macro figure comes from the fakeram models' single typical view and is an estimate, since those models give no leakage at the process corners. The stage does not change it.
+
+Slack, with the sign-off command's own extraction:
+
+=========================  ==========  ==========  ==========  ==========
+Database                   Setup SS    Hold SS     Setup FF    Hold FF
+=========================  ==========  ==========  ==========  ==========
+run 013, ``func``          +19.9 ps    -4.2 ps     +196.8 ps   -1.9 ps
+run 013, ``shift``         +4587.1 ps  -4.2 ps     +4737.8 ps  -1.9 ps
+run 017, ``func``          +12.0 ps    -4.2 ps     +190.0 ps   -1.9 ps
+run 017, ``shift``         +4541.6 ps  -4.2 ps     +4724.3 ps  -1.9 ps
+=========================  ==========  ==========  ==========  ==========
+
+Setup at SS ends at the stage's 12 ps margin. The hold misses of the closed database are scan links into ``lanes[2].u_pw_lane.bias_table``. Its 2 endpoints at SS miss as before, and at FF 4 of its 5 endpoints miss, with the worst unchanged. Its slew misses (20 pins at SS and 25 at FF over 0.32 ns) are the same pins, within 0.1 ps of their figures. Both are left to the ECO stage on the routed database.
+
+Where the limit was met
+-----------------------
+
+The stage stopped where the setup margin at SS was reached, 12.0 ps on the worst path. Of the 1,229 SLVT cells left, three are the wire buffers at the root of the clock network, which the stage keeps. The others lie on the paths below, each within 32 ps of setup slack (12 ps margin and 20 ps more), or on paths of the same registers where a move to LVT broke the margin and was undone.
+
+==========================================================  ======  ==========
+Endpoint registers                                          Paths   Worst
+==========================================================  ======  ==========
+output FIFO entries (``u_out.entries``)                     524     12.0 ps
+pointwise lane products (``lanes[*].u_pw_lane.product_*``)  101     12.0 ps
+depthwise engine products (``u_dw_engine_*.products``)      60      12.1 ps
+decoder header (``u_decoder.head_data``)                    32      19.3 ps
+requantizer sums (``u_requant.units[*]...product_sum``)     18      12.9 ps
+tile scheduler row columns (``u_tile_sched.row_columns``)   13      17.7 ps
+others                                                      53      12.5 ps
+==========================================================  ======  ==========
+
+These are the multiplier and requantizer paths that set the clock at closure, so the SLVT cells that remain are those that the 909 ps period needs with the 12 ps margin. ``7_vt_limit.rpt`` lists every such path with its SLVT cells, and every other SLVT cell with its slack and the reason that it stayed.
+
+Runs
+----
+
+==========  ===============================================================  ==================================
+Run         What ran                                                         Result
+==========  ===============================================================  ==================================
+013         closure to GDS and full sign-off of ``dsc``                      closed database above
+016         ``flow/vt.tcl`` on run 013's database, then ``signoff run         SLVT 1.08%, LVT 14.26%, RVT
+            signoff/dsc_vt.toml --only timing,frozen``                       84.66%, 40.2 uW of cells, setup
+                                                                             +12.0 ps at SS
+017         the same, with the rounds of undoing described above, then       figures above
+            ``--only frozen,slack,electrical``
+==========  ===============================================================  ==================================
+
+In run 016 a batch whose misses were not cleared after six rounds was undone whole, and every one of its cells was barred from the rest of the step, so the move from LVT to RVT kept only its first batch. Run 017 added the later rounds and lets the cells of an undone batch be tried again.
+
+Both runs read parasitics extracted from run 013's database in an earlier session of the same flow, instead of extracting them again, since the stage changes no wire. The frozen check passed on all 16 items in both runs (logic, ports, placement, clock tree, pins, pin order, outline and the layers M1 to M9). The timing group of run 016 also passed the clocks, constraints and exceptions checks. Hold and slew misses are those of run 013 on the same pins, with one hold miss at FF fewer. The GDS of run 017 passed ``signoff run signoff/dsc_vt.toml --only drc`` on the same 90 of 450 windows as run 013, with the same markers in each window (38,440 in the 13 rules that stock blocks also break). Neither run ran LVS, power or the bench on the stage's database.
