@@ -68,7 +68,7 @@ route: groute
 	  $(OPENROAD) flow/droute.tcl)
 
 eco: route
-	$(call stage,5_3_eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
+	$(call stage,5_3_eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
 final: eco
@@ -156,7 +156,7 @@ VT_ODB := $(FLOW_DIR)/7_vt.odb
 .PHONY: vt signoff-vt vt-reports port-timing
 
 vt: final
-	$(call stage,7_vt,flow/vt.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb,\
+	$(call stage,7_vt,flow/vt.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb,\
 	  $(OPENROAD) flow/vt.tcl)
 
 signoff-vt: vt

@@ -1,33 +1,15 @@
 source flow/common.tcl
 
-set eco_script [info script]
-set rc_rules $platform/rcx_patterns.rules
-
-# extraction session
-# extract_parasitics re-encodes every wire it reads and drops the detailed router's patches, so it runs
-# in a session of its own that writes only the SPEF. The technology LEF gives the cut layers no
-# resistance, and the extractor reads it there, so they take the platform's via values.
-if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $::env(ECO_EXTRACT)
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $::env(ECO_SPEF)
-  exit 0
-}
-
 proc elapsed {step start} {
   set seconds [expr {[clock seconds] - $start}]
   puts [format "eco: %s took %d:%02d" $step [expr {$seconds / 60}] [expr {$seconds % 60}]]
 }
 
+# extraction in a session of its own, read at both corners
 proc extract {odb spef} {
-  global eco_script
   set start [clock seconds]
   file delete $spef
-  if {[catch {exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -no_init -exit -threads 1 $eco_script >@ stdout 2>@ stderr}]
+  if {[catch {exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit -threads 1 flow/extract.tcl >@ stdout 2>@ stderr}]
       || ![file exists $spef] || [file size $spef] == 0} {
     stage_fail "no parasitics extracted from $odb"
   }

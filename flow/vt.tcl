@@ -56,10 +56,14 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# each corner reads the extracted parasitics by read_spef, because extract_parasitics in a session of two
-# corners left the clock insertion short (setup 46 ps better and hold 62 ps worse than sign-off's)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/7_vt.spef
+# extraction runs in a session of its own (flow/extract.tcl), since it drops the router's patches from the
+# database it reads. Each corner reads the SPEF, because extract_parasitics in a session of two corners
+# left the clock insertion short (setup 46 ps better and hold 62 ps worse than sign-off's).
+file delete $flow_dir/7_vt.spef
+if {[catch {exec env EXTRACT_ODB=$flow_dir/6_final.odb EXTRACT_SPEF=$flow_dir/7_vt.spef openroad -no_init -exit -threads 1 flow/extract.tcl >@ stdout 2>@ stderr}]
+    || ![file exists $flow_dir/7_vt.spef] || [file size $flow_dir/7_vt.spef] == 0} {
+  stage_fail "no parasitics extracted from $flow_dir/6_final.odb"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/7_vt.spef
 }
