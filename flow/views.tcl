@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/reserved_buses.tcl
 
 # hand-off views, one step a session
 # Each timing model is written in a session with only its own corner loaded, because with both loaded the
@@ -15,7 +16,6 @@ set trial [expr {[info exists ::env(VIEWS_TRIAL)] && $::env(VIEWS_TRIAL)}]
 set work_dir $views_dir/work
 set bus_dir $views_dir/buses
 set bus_odb $work_dir/buses.odb
-set bus_prefix reserved_m7_
 set switching_spef $work_dir/buses_switching.spef
 set model_sdc $work_dir/dsc_func_views.sdc
 set rc_rules $platform/rcx_patterns.rules
@@ -83,36 +83,6 @@ proc write_spef_checked {spef} {
   if {![file exists $spef] || [file size $spef] == 0} {
     stage_fail "views: no SPEF written to $spef"
   }
-}
-
-# drivers without parasitics
-# an output with no load has no wire, so the SPEF has no section for it
-proc check_annotation {spef} {
-  set block [ord::get_db_block]
-  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> count pins partial]} {
-    stage_fail "views: can't read the annotation report:\n$annotation"
-  }
-  set missing {}
-  foreach pin [split [string trim $pins] "\n"] {
-    set pin [string trim $pin]
-    set term [$block findITerm $pin]
-    if {$term eq "NULL"} {
-      set term [$block findBTerm $pin]
-    }
-    if {$term eq "NULL"} {
-      lappend missing $pin
-      continue
-    }
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      lappend missing $pin
-    }
-  }
-  if {[llength $missing] || $partial > 0} {
-    stage_fail "views: $spef leaves [llength $missing] loaded drivers and $partial partly without parasitics, for example [lindex $missing 0]"
-  }
-  puts "views: every loaded driver annotated from $spef"
 }
 
 proc estimate_from_placement {} {
@@ -226,122 +196,25 @@ if {$step in {func shift}} {
 }
 
 # buses on the reserved tracks
-# the copy carries a wire on every reserved M7 track over the die height. The buses have no pins, so
-# their sections in the SPEF have an empty connection list, which read_spef rejects. They are taken out,
-# and the coupling that the block's nets list against them stays in.
 if {$step eq "buses"} {
   read_db $design_odb
   set block [ord::get_db_block]
   if {![is_routed $block]} {
     stage_fail "views: $design_odb is not routed"
   }
-  foreach net [$block getNets] {
-    if {[string match $bus_prefix* [$net getName]]} {
-      stage_fail "views: $design_odb already holds the bus net [$net getName]"
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set m7 [[$block getTech] findLayer M7]
-  set half [expr {[$m7 getWidth] / 2}]
-  set pitch [expr {round(0.192 * $dbu)}]
-  set encoder [odb::dbWireEncoder]
-  set buses {}
-  for {set x [expr {[$die xMin] + round(0.016 * $dbu)}]} {$x + $half <= [$die xMax]} {incr x $pitch} {
-    set net [odb::dbNet_create $block $bus_prefix[llength $buses]]
-    if {$net eq "NULL"} {
-      stage_fail "views: can't create the bus net $bus_prefix[llength $buses]"
-    }
-    $net setSigType SIGNAL
-    $encoder begin [odb::dbWire_create $net]
-    $encoder newPath $m7 ROUTED
-    $encoder addPoint $x [expr {[$die yMin] + $half}]
-    $encoder addPoint $x [expr {[$die yMax] - $half}]
-    $encoder end
-    lappend buses $net
-  }
-  if {![llength $buses]} {
-    stage_fail "views: no bus added to $design_odb"
-  }
+  set buses [add_reserved_buses $block $design_odb]
   file delete $bus_odb
   write_db $bus_odb
 
-  # coupling under the threshold is grounded and could no longer be scaled for switching buses, and the
-  # default of 0.1 fF grounds most of the coupling to them
+  # extraction with the buses
   set cuts [set_cut_resistance]
   suppress_message RCX 114
   set all_nets $work_dir/buses_all_nets.spef
-  extract_parasitics -ext_model_file $rc_rules -coupling_threshold 0.001
+  extract_parasitics -ext_model_file $rc_rules -coupling_threshold $bus_coupling_threshold
   write_spef_checked $all_nets
-
-  # bus sections out
-  # The second copy is for the timing models. It keeps only the coupling to the buses, so that a
-  # coupling factor applies to the buses alone, and grounds all other coupling on the node of the net
-  # that lists it.
-  set in [open $all_nets]
-  set out [open $bus_dir/dsc_top_ss.spef w]
-  set switching [open $switching_spef w]
-  set bus_ids {}
-  set removed 0
-  set unplaced 0
-  set skip 0
-  set section ""
-  while {[gets $in line] >= 0} {
-    if {$skip} {
-      if {$line eq "*END"} {
-        set skip 0
-      }
-      continue
-    }
-    if {[string index $line 0] eq "*"} {
-      set keyword [lindex [split $line] 0]
-      if {$keyword eq "*D_NET"} {
-        set net_id [lindex [split $line] 1]
-        if {[dict exists $bus_ids $net_id]} {
-          set skip 1
-          incr removed
-          continue
-        }
-        set pins {}
-      } elseif {$keyword in {*CONN *CAP *RES *END}} {
-        set section $keyword
-      } elseif {$section eq "*CONN" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
-        dict set pins $pin 1
-      } elseif {[string first $bus_prefix $line] >= 0 && [regexp {^(\*\d+) (\S+)$} $line -> id name]} {
-        dict set bus_ids $id $name
-      }
-      puts $out $line
-      puts $switching $line
-      continue
-    }
-    puts $out $line
-    if {$section eq "*CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)\s*$} $line -> index first second value]} {
-      set first_net [lindex [split $first :] 0]
-      set second_net [lindex [split $second :] 0]
-      if {![dict exists $bus_ids $first_net] && ![dict exists $bus_ids $second_net]} {
-        if {$first_net eq $net_id || [dict exists $pins $first]} {
-          set line "$index $first $value"
-        } elseif {$second_net eq $net_id || [dict exists $pins $second]} {
-          set line "$index $second $value"
-        } else {
-          incr unplaced
-        }
-      }
-    }
-    puts $switching $line
-  }
-  close $in
-  close $out
-  close $switching
-  file delete $all_nets
-  if {$removed != [llength $buses]} {
-    stage_fail "views: $removed bus nets found in the SPEF of [llength $buses] buses"
-  }
-  if {$unplaced} {
-    stage_fail "views: $unplaced coupling capacitors have no node on the net that lists them"
-  }
+  split_bus_spef $all_nets $bus_dir/dsc_top_ss.spef $switching_spef [llength $buses]
   file copy -force $bus_dir/dsc_top_ss.spef $bus_dir/dsc_top_ff.spef
-  puts "views: [llength $buses] buses on M7 in $bus_odb, extracted with [file tail $rc_rules], cut resistance of [join $cuts {, }] from setRC.tcl, coupling threshold 0.001 fF, written to buses/dsc_top_ss.spef and buses/dsc_top_ff.spef"
+  puts "views: [llength $buses] buses on M7 in $bus_odb, extracted with [file tail $rc_rules], cut resistance of [join $cuts {, }] from setRC.tcl, coupling threshold $bus_coupling_threshold fF, written to buses/dsc_top_ss.spef and buses/dsc_top_ff.spef"
   puts "STAGE DONE: views $step"
   exit 0
 }
@@ -368,6 +241,7 @@ if {[string match buses* $step]} {
   read_spef -min -keep_capacitive_coupling -coupling_reduction_factor 0 $switching_spef
   read_spef -max -keep_capacitive_coupling -coupling_reduction_factor 2 $switching_spef
   check_annotation $switching_spef
+  puts "views: every loaded driver annotated from $switching_spef"
   set library dsc_top_${model}_buses
   set lib_file $bus_dir/dsc_top_$model.lib
 } else {
@@ -378,6 +252,7 @@ if {[string match buses* $step]} {
   } else {
     read_spef $views_dir/dsc_top_$model.spef
     check_annotation $views_dir/dsc_top_$model.spef
+    puts "views: every loaded driver annotated from $views_dir/dsc_top_$model.spef"
   }
   set library dsc_top_$model
   set lib_file $views_dir/dsc_top_$model.lib

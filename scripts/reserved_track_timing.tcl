@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/reserved_buses.tcl
 
 # the steps run in separate sessions, in this order: plain, buses, slow, fast, report
 set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : ""}]
@@ -13,12 +14,6 @@ set plain_spef $out_dir/dsc_top_no_buses.spef
 set bus_spef $out_dir/dsc_top_buses.spef
 set switching_spef $out_dir/dsc_top_bus_coupling.spef
 set rc_rules $platform/rcx_patterns.rules
-set bus_prefix reserved_m7_
-
-# coupling under the threshold is grounded, and a grounded capacitor takes no switching factor. The
-# extractor applies the threshold to each pair of coupled segments, and its default of 0.1 fF grounds
-# most of the coupling to the buses.
-set coupling_threshold 0.001
 
 proc save_results {file values} {
   set out [open $file w]
@@ -64,41 +59,12 @@ proc open_routed {odb} {
 }
 
 proc extract {spef} {
-  global rc_rules coupling_threshold
+  global rc_rules bus_coupling_threshold
   file delete $spef
-  extract_parasitics -ext_model_file $rc_rules -coupling_threshold $coupling_threshold
+  extract_parasitics -ext_model_file $rc_rules -coupling_threshold $bus_coupling_threshold
   write_spef $spef
   if {![file exists $spef] || [file size $spef] == 0} {
     stage_fail "no SPEF written to $spef"
-  }
-}
-
-# drivers without parasitics
-# an output with no load has no wire, so the SPEF has no section for it.
-proc check_annotation {spef} {
-  set block [ord::get_db_block]
-  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> count pins partial]} {
-    stage_fail "can't read the annotation report:\n$annotation"
-  }
-  set missing {}
-  foreach pin [split [string trim $pins] "\n"] {
-    set pin [string trim $pin]
-    set term [$block findITerm $pin]
-    if {$term eq "NULL"} {
-      set term [$block findBTerm $pin]
-    }
-    if {$term eq "NULL"} {
-      lappend missing $pin
-      continue
-    }
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      lappend missing $pin
-    }
-  }
-  if {[llength $missing] || $partial > 0} {
-    stage_fail "$spef leaves [llength $missing] loaded drivers and $partial partly without parasitics, for example [lindex $missing 0]"
   }
 }
 
@@ -115,108 +81,13 @@ if {$step eq "plain"} {
 if {$step eq "buses"} {
   file delete $bus_odb $bus_spef $switching_spef $out_dir/buses.txt
   set block [open_routed $odb]
-  foreach net [$block getNets] {
-    if {[string match $bus_prefix* [$net getName]]} {
-      stage_fail "$odb already holds the bus net [$net getName]"
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set m7 [[$block getTech] findLayer M7]
-  set half [expr {[$m7 getWidth] / 2}]
-  set pitch [expr {round(0.192 * $dbu)}]
-  set encoder [odb::dbWireEncoder]
-  set buses {}
-  for {set x [expr {[$die xMin] + round(0.016 * $dbu)}]} {$x + $half <= [$die xMax]} {incr x $pitch} {
-    set net [odb::dbNet_create $block $bus_prefix[llength $buses]]
-    if {$net eq "NULL"} {
-      stage_fail "can't create the bus net $bus_prefix[llength $buses]"
-    }
-    $net setSigType SIGNAL
-    $encoder begin [odb::dbWire_create $net]
-    $encoder newPath $m7 ROUTED
-    $encoder addPoint $x [expr {[$die yMin] + $half}]
-    $encoder addPoint $x [expr {[$die yMax] - $half}]
-    $encoder end
-    lappend buses $net
-    set last $x
-  }
-  if {![llength $buses]} {
-    stage_fail "no bus added to $odb"
-  }
+  set buses [add_reserved_buses $block $odb]
   write_db $bus_odb
 
   # the buses have no pins, so the extractor warns once for each of them
   suppress_message RCX 114
   extract $out_dir/all_nets.spef
-
-  # bus nets out of the SPEF
-  # their sections have an empty connection list, which read_spef rejects. The coupling capacitors that
-  # the design nets list against them stay in.
-  # The second copy is for timing. It keeps only the coupling to the buses, so that a coupling factor
-  # applies to the buses alone, and grounds all other coupling on the node of the net it is listed in.
-  set in [open $out_dir/all_nets.spef]
-  set out [open $bus_spef w]
-  set switching [open $switching_spef w]
-  set bus_ids {}
-  set removed 0
-  set unplaced 0
-  set skip 0
-  set section ""
-  while {[gets $in line] >= 0} {
-    if {$skip} {
-      if {$line eq "*END"} {
-        set skip 0
-      }
-      continue
-    }
-    if {[string index $line 0] eq "*"} {
-      set keyword [lindex [split $line] 0]
-      if {$keyword eq "*D_NET"} {
-        set net_id [lindex [split $line] 1]
-        if {[dict exists $bus_ids $net_id]} {
-          set skip 1
-          incr removed
-          continue
-        }
-        set pins {}
-      } elseif {$keyword in {*CONN *CAP *RES *END}} {
-        set section $keyword
-      } elseif {$section eq "*CONN" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
-        dict set pins $pin 1
-      } elseif {[string first $bus_prefix $line] >= 0 && [regexp {^(\*\d+) (\S+)$} $line -> id name]} {
-        dict set bus_ids $id $name
-      }
-      puts $out $line
-      puts $switching $line
-      continue
-    }
-    puts $out $line
-    if {$section eq "*CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)\s*$} $line -> index first second value]} {
-      set first_net [lindex [split $first :] 0]
-      set second_net [lindex [split $second :] 0]
-      if {![dict exists $bus_ids $first_net] && ![dict exists $bus_ids $second_net]} {
-        if {$first_net eq $net_id || [dict exists $pins $first]} {
-          set line "$index $first $value"
-        } elseif {$second_net eq $net_id || [dict exists $pins $second]} {
-          set line "$index $second $value"
-        } else {
-          incr unplaced
-        }
-      }
-    }
-    puts $switching $line
-  }
-  close $in
-  close $out
-  close $switching
-  file delete $out_dir/all_nets.spef
-  if {$removed != [llength $buses]} {
-    stage_fail "$removed bus nets found in the SPEF of [llength $buses] buses"
-  }
-  if {$unplaced} {
-    stage_fail "$unplaced coupling capacitors in $bus_spef have no node on the net that lists them"
-  }
+  split_bus_spef $out_dir/all_nets.spef $bus_spef $switching_spef [llength $buses]
 
   # coupling to the buses
   set coupling {}
@@ -249,9 +120,11 @@ if {$step eq "buses"} {
     set net [$block findNet $name]
     lappend top [list $name $capacitance [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
   }
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [reserved_track_positions $block]
   save_results $out_dir/buses.txt [dict create odb $odb buses [llength $buses] \
-    first_um [expr {double([$die xMin]) / $dbu + 0.016}] \
-    last_um [expr {double($last) / $dbu}] \
+    first_um [expr {double([lindex $tracks 0]) / $dbu}] \
+    last_um [expr {double([lindex $tracks end]) / $dbu}] \
     coupled_nets [dict size $coupling] coupling_fF $total bus_to_bus_fF $bus_to_bus top $top]
   puts "reserved_track_timing: [llength $buses] buses in $bus_odb, [dict size $coupling] nets coupled to them with [format %.2f $total] fF"
   exit 0
@@ -393,7 +266,7 @@ puts $out ""
 puts $out "database        [dict get $buses odb]"
 puts $out "copy            $bus_odb"
 puts $out "buses           [dict get $buses buses] on M7, from [format %.3f [dict get $buses first_um]] to [format %.3f [dict get $buses last_um]] um, over the die height"
-puts $out "extraction      [file tail $rc_rules], coupling threshold $coupling_threshold fF"
+puts $out "extraction      [file tail $rc_rules], coupling threshold $bus_coupling_threshold fF"
 puts $out "SPEF            $bus_spef, timed as $switching_spef"
 puts $out "                $plain_spef without buses"
 puts $out "constraints     $func_sdc, propagated clocks"
