@@ -237,15 +237,15 @@ The fakeram macros have all their signal pins on one vertical edge, which is the
 Instance                       Macro              Orient  Pin edge   Place
 =============================  =================  ======  =========  ==========================================
 ``u_row_buffer_0/u_macro``     fakeram_256x64     MY      east       west column, on the core's south edge
-``u_row_buffer_1/u_macro``     fakeram_256x64     MY      east       west column, abutted above row buffer 0
-``u_row_buffer_2/u_macro``     fakeram_256x64     MY      east       west column, abutted above row buffer 1
+``u_row_buffer_1/u_macro``     fakeram_256x64     MY      east       west column, 2.16 um above row buffer 0
+``u_row_buffer_2/u_macro``     fakeram_256x64     MY      east       west column, 2.16 um above row buffer 1
 ``u_row_buffer_3/u_macro``     fakeram_256x64     R0      west       east column of the depthwise band, at the top
 ``u_dw_weight_ram/u_macro``    fakeram7_64x256    R0      west       east column of the depthwise band, at the bottom
 ``u_pw_bank_0/u_macro``        fakeram_256x128    R0      west       middle column, centered vertically
 ``u_pw_bank_1/u_macro``        fakeram_256x128    MY      east       middle column, abutted east of bank 0
 =============================  =================  ======  =========  ==========================================
 
-The three abutted row buffers need 126 um of core height. Below 128 um the floorplan stage stops, because the specification's fallback arrangement (row buffers two and two, the weight macro in the west band with a second read register stage) is then needed. Row buffer 3 and the weight macro together need 88.8 um, which leaves a channel of at least 35 um between them at the present height. The pointwise banks are 84 um tall and leave about 40 um above and below.
+The three row buffers stand 2.16 um apart, one step of the macro grid, and need 130.32 um of core height. Abutted, each upper row buffer's first data pin lay at the lower one's obstruction, closer than the M4 spacing, and the router left a marker there (runs 013 and 015). Below 132.32 um the floorplan stage stops, because the specification's fallback arrangement (row buffers two and two, the weight macro in the west band with a second read register stage) is then needed. Row buffer 3 and the weight macro together need 88.8 um, which leaves a channel of at least 35 um between them at the present height. The pointwise banks are 84 um tall and leave about 40 um above and below.
 
 The width left for logic is the core width less the macro columns (83.41 um), a 2 um halo on each side of each column (10 um, the weight macro's west halo lying inside its keep-out) and the 12 um keep-out. It is shared between the bands in proportion to their expected cell counts: control 6, depthwise 6, lanes 0 to 7 8, and the east band 15 (thousands of cells). In run 008 the logic width is 132.9 um, giving bands of 22.8, 22.8, 30.4 and 57.0 um.
 
@@ -265,12 +265,12 @@ Ports, south to north                                         Edge    Layer  Pit
 ``scan_in[0]``, ``scan_in[1]``                                west    M4                 21.0, 50.0
 ``in_valid``, ``in_last``, ``in_data[0:127]``, ``in_ready``   west    M4     0.384       60.0
 ``scan_in[5]``, ``scan_in[6]``, ``scan_in[7]``                west    M4                 122.0, 135.5, 155.0
-``scan_in[2]``, ``scan_en``, ``rst_n``, ``scan_in[3]``        west    M6                 70.0, 74.0, 77.0, 80.0
+``scan_in[2]``, ``scan_en``, ``rst_n``, ``scan_in[3]``        west    M6                 70.032, 74.0, 77.0, 80.0
 ``desc_valid``, ``desc_data[0:31]``, ``desc_ready``           west    M6     0.448       84.0
-``clk``                                                       west    M6                 102.0
+``clk``                                                       west    M6                 101.968
 ``scan_in[4]``                                                west    M6                 106.0
 ``out_valid``, ``out_data[0:63]``, ``out_ready``              east    M4     0.384       120.0
-``scan_out[0]`` to ``scan_out[7]``                            east    M6                 21.0, 50.0, 70.0, 87.0, 105.0, 122.0, 135.5, 155.0
+``scan_out[0]`` to ``scan_out[7]``                            east    M6                 21.0, 50.0, 70.032, 87.0, 105.0, 122.0, 135.5, 155.0
 ``VDD``, ``VSS``                                              top     M9                 straps
 ============================================================  ======  =====  ==========  =================
 

@@ -198,17 +198,17 @@ proc pin_map {} {
     [list west M4 122.0 0 {scan_in[5]}] \
     [list west M4 135.5 0 {scan_in[6]}] \
     [list west M4 155.0 0 {scan_in[7]}] \
-    [list west M6 70.0 0 {scan_in[2]}] \
+    [list west M6 70.032 0 {scan_in[2]}] \
     [list west M6 74.0 0 scan_en] \
     [list west M6 77.0 0 rst_n] \
     [list west M6 80.0 0 {scan_in[3]}] \
     [list west M6 84.0 0.448 $descriptor] \
-    [list west M6 102.0 0 clk] \
+    [list west M6 101.968 0 clk] \
     [list west M6 106.0 0 {scan_in[4]}] \
     [list east M4 120.0 0.384 $output_stream] \
     [list east M6 21.0 0 {scan_out[0]}] \
     [list east M6 50.0 0 {scan_out[1]}] \
-    [list east M6 70.0 0 {scan_out[2]}] \
+    [list east M6 70.032 0 {scan_out[2]}] \
     [list east M6 87.0 0 {scan_out[3]}] \
     [list east M6 105.0 0 {scan_out[4]}] \
     [list east M6 122.0 0 {scan_out[5]}] \

@@ -80,13 +80,16 @@ lassign [macro_size [lindex $row_buffers 0]] row_buffer_width row_buffer_height
 lassign [macro_size $dw_weight] dw_weight_width dw_weight_height
 lassign [macro_size [lindex $pw_banks 0]] pw_bank_width pw_bank_height
 
-# three row buffers stand abutted in the west column. Below 128 um of core height they no longer fit with
-# rows above them, and the floorplan needs row buffers two and two, which this stage does not build.
+# three row buffers stand in the west column, one M4-grid step apart. Abutted, the first data pin of the
+# upper one lay at the lower one's obstruction, closer than the M4 spacing, and the router could not clear it.
+# Without room for rows above the stack the floorplan needs row buffers two and two, which this stage does
+# not build.
 set halo 2.0
 set keepout 12.0
-set stack_height [expr {3 * $row_buffer_height}]
-if {$core_height < 128.0} {
-  stage_fail [format "core height %.2f um is under 128 um: the %.0f um row-buffer stack needs the fallback floorplan" $core_height $stack_height]
+set stack_gap 2.16
+set stack_height [expr {3 * $row_buffer_height + 2 * $stack_gap}]
+if {$core_height < $stack_height + $halo} {
+  stage_fail [format "core height %.2f um is under %.2f um: the %.2f um row-buffer stack needs the fallback floorplan" $core_height [expr {$stack_height + $halo}] $stack_height]
 }
 
 # band widths follow the expected cell counts: control 6, depthwise 6, lanes 0-7 8, and lanes 8-15 with
@@ -114,7 +117,7 @@ set top_row_buffer_y [expr {$core_y + [snap [expr {$core_height - $row_buffer_he
 # row buffers 0 to 2 face east into the depthwise band, row buffer 3 and the weight macro face west into it.
 # bank 0 faces lanes 0-7 and bank 1 faces lanes 8-15, standing back to back.
 foreach inst [lrange $row_buffers 0 2] index {0 1 2} {
-  place_macro -macro_name [$inst getName] -location [list $row_buffer_x [expr {$core_y + $index * $row_buffer_height}]] -orientation MY -exact
+  place_macro -macro_name [$inst getName] -location [list $row_buffer_x [expr {$core_y + $index * ($row_buffer_height + $stack_gap)}]] -orientation MY -exact
 }
 place_macro -macro_name [[lindex $row_buffers 3] getName] -location [list $dw_weight_x $top_row_buffer_y] -orientation R0 -exact
 place_macro -macro_name [$dw_weight getName] -location [list $dw_weight_x $core_y] -orientation R0 -exact

@@ -74,8 +74,10 @@ foreach inst $macros edge {east east east west west west east} {
   result [expr {[pin_edge $inst] eq $edge}] "[$inst getName] ([$inst getOrient]) has its pins on the $edge edge"
 }
 lassign [lmap inst $macros {box [$inst getBBox]}] rb0 rb1 rb2 rb3 dww pw0 pw1
-result [expr {[lindex $rb0 0] == [lindex $rb1 0] && [lindex $rb1 0] == [lindex $rb2 0] && [lindex $rb0 3] == [lindex $rb1 1] \
-  && [lindex $rb1 3] == [lindex $rb2 1] && [lindex $rb0 1] == [lindex $core 1]}] "row buffers 0 to 2 stand abutted in one column on the core's south edge"
+set stack_gap [expr {round(2.16 * $dbu)}]
+result [expr {[lindex $rb0 0] == [lindex $rb1 0] && [lindex $rb1 0] == [lindex $rb2 0] && [lindex $rb0 3] + $stack_gap == [lindex $rb1 1] \
+  && [lindex $rb1 3] + $stack_gap == [lindex $rb2 1] && [lindex $rb0 1] == [lindex $core 1]}] \
+  "row buffers 0 to 2 stand in one column on the core's south edge, 2.16 um apart"
 result [expr {[lindex $rb3 0] == [lindex $dww 0] && [lindex $rb3 1] >= [lindex $dww 3]}] "row buffer 3 stands above the depthwise weight macro"
 result [expr {[lindex $pw0 2] == [lindex $pw1 0] && [lindex $pw0 1] == [lindex $pw1 1]}] "pointwise banks 0 and 1 stand back to back"
 result [expr {[lindex $rb0 2] < [lindex $dww 0] && [lindex $dww 2] < [lindex $pw0 0]}] "columns run west to east: row buffers, weights, pointwise banks"

@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![routed block](runs/pictures/routed.png)
 
-The flow runs from synthesis to GDS, and the first full sign-off run on the routed GDS (run 013) fails LVS (three shorts at the grid's via stacks), hold (2 endpoints at SS and 5 at FF, at most 4.2 ps) and slew (20 to 25 pins, at most 0.351 ns against 0.32), and routing (the router's markers at the same via stacks), which are listed in signoff/pending. Every other check passed or had nothing to judge (24 passed). The block is not signed off.
+The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, which are listed in signoff/pending, and every other check passed or had nothing to judge (24 passed). Run 015 reran the flow from the floorplan with a power grid whose straps all lie on routing tracks and with a fixed pin map, to remove the router markers and LVS shorts of run 013 at their cause (see its record). The block is not signed off.
 
 ## Targets and results
 
@@ -50,19 +50,20 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan, scan replacement, power grid, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing, fill and streaming. `make signoff` runs the full sign-off and the project's own checks, and the first full run (run 013) judged every check in both modes. Coverage runs in CI, and the floorplan check in CI also traces the scan chains.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics (part of `make final`), fill and streaming. The Vt stage `dsc_vt` has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
-Open: the router's 177 markers at the grid's via stacks and the three LVS shorts they make, the hold and slew misses, the ECO stage on the routed database (written, not yet run), the Vt stage, the hand-off views on the final database (run so far only as a trial on the clock-tree database), and review finding R14 (timing with buses on the reserved M7 tracks: setup holds, hold misses, run 014).
+Open:
+- Run 015 is at the detailed route (see its record). Its ECO stage, final stage and sign-off have not run, so the router markers, LVS shorts, hold and slew misses of run 013 stay in signoff/pending until they do.
+- The Vt stage has run only on run 013's database (runs 016 and 017: SLVT 15.41% to 1.13%, cell leakage at TT 189.7 to 35.5 uW), and `signoff run signoff/dsc_vt.toml` has not run in full.
+- R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
+- The clock tree spreads by 148.5 ps at SS among registers at the clock-tree stage of run 015, against the aim of about 60 ps. A revised tree gained only 2 ps (run 015's record), and 5% OCV on 485 ps of insertion accounts for about 48 ps of it.
+- The hand-off Liberty models fail the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps, because `write_timing_model` leaves out the 5% OCV derates (run 017).
+- CI takes 38 min 30 s on a clean copy at six cores, against the 20 that it aims at. Synthesis (11 to 13 minutes, ABC on one core) and placement (14 minutes) set it.
 
 Known weaknesses:
-- The grid's via stacks from the M2 rails to the M7 straps put an M6 pad on every row at each strap column, off the M6 tracks. They leave about 170 router markers that the router does not clear, and three LVS shorts (runs 012, 013).
-- The detailed route stops after five passes, so its remaining markers reach the GDS.
-- The tree builder puts up to six levels below each clock gate, so the gates' own clock pins see less insertion than the registers, and register insertion spreads by 149 ps at SS on the routed database (run 013).
-- The flow's fast-corner Liberty list also reads the kit's second fast SIMPLE RVT file. Sign-off reads its own Liberty.
-- The stitcher recognizes the reset stage through at most two buffers or inverters, and the reset stage of this netlist lies three cells from `rst_n`. It sits at position 24 of chain 4, and the floorplan check, which follows any number of buffers, finds no chain ending on it.
+- Three pins of the pin map (``scan_in[2]``, ``scan_out[2]`` and ``clk``) lie exactly halfway between two M6 tracks, so rounding picks the track. The floorplan check repeats the flow's rounding.
 - The kept prefix adders cost about 12,500 cells.
 - Four mutants survive, none of which changes a port in any cycle or, for one, more than the latency of the first tile request (see the test plan in the specification).
-- CI takes about 35 to 42 minutes against the 20 that it aims at.
 
 ## Use
 
@@ -73,10 +74,12 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 | `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through scan stitching with the floorplan and scan chain check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=2`, with the flow beside the sign-off runs on six cores |
 | `make bench` | the twelve bench runs in Verilator, outside sign-off |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
-| `make final` | the stages after placement: scan stitching, clock tree, global and detailed route, fill, GDS and the routed picture |
-| `make signoff` | rebuilds the design to GDS, runs `signoff run signoff/dsc.toml` in full and the project's own checks (scan shift through every chain, four-state reset, utilization, clock insertion and skew, reserved M7 tracks, Vt mix, leakage at TT); fails when any of them fails |
-| `make views` | hand-off views in build/views: GDS, LEF with the reserved M7 tracks open, Liberty at SS and FF, scan netlist, SPEF and SDC |
-| `make eco` | the ECO stage on the detailed route: repair on extracted parasitics and reroute of the changed nets (not yet part of `make final`) |
+| `make final` | the stages after placement: scan stitching, clock tree, global and detailed route, the ECO stage, fill, GDS and the routed picture |
+| `make signoff` | rebuilds the design to GDS and through the Vt stage, runs `signoff run` on `signoff/dsc.toml` and `signoff/dsc_vt.toml` in full and the project's own checks (scan shift through every chain, four-state reset, utilization, clock insertion and skew, reserved M7 tracks, R14's bus-loaded timing, Vt mix, leakage at TT); fails when any of them fails |
+| `make views` | hand-off views of the Vt stage's database in build/views: GDS, LEF with the reserved M7 tracks open, Liberty and SPEF at SS and FF, scan netlist, the SDC of each mode, and the bus-loaded SPEF and Liberty |
+| `make port-timing` | the hand-off models' port timing against the block's own at SS and FF |
+| `make eco` | the ECO stage on the detailed route: repair on extracted parasitics and reroute of the changed nets |
+| `make vt` | the Vt stage on the final database |
 | `make cases` | writes tests/cases from model/gen_cases.py |
 
 Build output goes to build/, which is never committed.
