@@ -57,4 +57,27 @@ placement               WNS -9.2 ps (``scan_en`` into scan enables only, as befo
 clock tree              WNS +4.3 ps, hold +3.3 ps, 990 hold buffers
 global route            no overflow; WNS -6.1 ps (``out_ready`` to ``u_out.read_pointer[3]``),
                         hold -13.0 ps (scan links), on routing estimates
+detailed route          2 markers after 64 passes, 2 h 52 min at 10 threads, 33.8 GB peak
 ======================  ==============================================================
+
+Detailed route
+--------------
+
+The router ran without a pass limit. Its marker counts fell as in run 012 for the first passes and then went to two::
+
+   pass    0      1     2     3   4  5  6 ... 63
+   run 012 34720  6396  5176  443 182 177 173   (stopped by hand after pass 26 at 138)
+   run 015 32956  5034  3775  66  5  5  2 ...  2
+
+No marker is on M5, M6 or M7, and none touches VDD or VSS. The two that are left are run 013's M4 markers at the row buffers::
+
+   violation type: Metal Spacing
+     srcs: inst:u_row_buffer_0.u_macro net:u_row_buffer_1.macro_data\[0\]
+     bbox = (43.6420, 44.1600) - (43.6660, 44.2080) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_row_buffer_1.u_macro net:u_row_buffer_2.macro_data\[0\]
+     bbox = (43.6420, 86.1600) - (43.6660, 86.2080) on Layer M4
+
+Row buffers 0 to 2 stood abutted, and each upper macro's ``macro_data[0]`` pin lies at its south edge, within the M4 spacing of the lower macro's obstruction. No route to that pin can be legal, so the router kept both markers from pass 6 to the end. The floorplan now places the three row buffers one step of the 2.16 um macro grid apart, which needs 4.32 um more of the west column's 169.02 um. The change reruns the flow from the floorplan, which did not fit in this run, so the grid's LVS and routing results wait for that run.
+
+The detailed route stage now fails when the router leaves markers, and writes its database as ``5_2_droute_markers.odb`` first. The ECO stage was run by hand on that database (below).

@@ -13,5 +13,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012-detailed-route,2026-12-21,2646e01,droute,n/a,n/a,n/a,0,177,n/a
 013-first-full-signoff,2026-12-21,39e3227,signoff,19.9,0.0,-4.2,0,177,14259
 014-reserved-track-buses,2026-12-21,d691ae2,signoff,10.8,0.0,-13.9,0,n/a,n/a
+015-grid-on-tracks,2026-12-21,ba50736,droute,-6.1,-6.1,-13.0,0,2,n/a
 016-vt-stage-trial,2026-12-21,uncommitted,vt,12.0,0.0,-4.2,n/a,n/a,14259
 017-vt-stage-trial,2026-12-21,uncommitted,vt,12.0,0.0,-4.2,n/a,pass,14259
