@@ -2,7 +2,7 @@
 
 Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC's NPU. One pass runs a 3x3 depthwise and a 1x1 pointwise layer on signed INT8 data, up to 128 input and 64 output channels, skipping dead channels and skipped pixels. It is one flat block, `dsc` (top module `dsc_top`), in SystemVerilog for ASAP7 at 1.1 GHz (909 ps), with seven SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); integration notes are in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![routed block](runs/pictures/routed.png)
+![detailed route of run 015](runs/pictures/routed-015.png)
 
 The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, which are listed in signoff/pending, and every other check passed or had nothing to judge (24 passed). Run 015 reran the flow from the floorplan with a power grid whose straps all lie on routing tracks and with a fixed pin map, to remove the router markers and LVS shorts of run 013 at their cause (see its record). The block is not signed off.
 
