@@ -21,20 +21,20 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | equivalence, RTL match | proved | passed | run 013 |
 | cells | planned about 100,000 | 111,588 synthesized; 108,938 placed, without taps and fill | runs 008, 013 |
 | utilization | 53% at the start | 52.98% at the start, 53.59% routed | runs 008, 013 |
-| outline | 1.4:1 | 242.676 x 173.340 um die, frozen | run 008 |
+| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008 |
 | scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the final netlist | runs 010, 013 |
 | reserved M7 tracks | no shape of the block | 0 on the routed database | run 013 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.41% SLVT, 8.06% LVT, 76.53% RVT | run 013 |
-| leakage at TT | reported | 189.7 uW of cells (SLVT 168.6), 902.3 uW of macros (estimate) | run 013 |
-| clock insertion, skew | reported | 226 to 375 ps at SS, 136 to 222 ps at FF (extracted) | run 013 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 15.41% SLVT, 8.06% LVT, 76.53% RVT closed (run 013); 1.13% SLVT, 8.31% LVT, 90.56% RVT after the Vt stage on it (run 017) | runs 013, 017 |
+| leakage at TT | reported | 189.7 uW of cells (SLVT 168.6) closed, 35.5 uW after the Vt stage; 902.3 uW of macros (estimate) | runs 013, 017 |
+| clock insertion, skew | reported; spread about 60 ps at SS | 226 to 375 ps at SS, 136 to 222 ps at FF (extracted, run 013); 387.5 to 535.9 ps at SS, global skew 148.5 ps with OCV, late spread 88.7 ps (clock-tree stage, run 015) | runs 013, 015 |
 | static IR drop | 2% per rail | 0.87% VDD, 0.90% VSS | run 013 |
 | DRC | clean | passed (90 of 450 windows) | run 013 |
-| LVS | clean | 3 shorts | run 013 |
+| LVS | clean | 3 shorts at the old grid's via stacks (run 013); run 015 not yet checked | run 013 |
 | slew | Liberty limits | 20 pins at SS over 0.32 ns | run 013 |
-| routing | no marker, open or short | 73 M6 shorts and 50 traced shorts at the grid's via stacks | run 013 |
+| routing | no marker, open or short | 177 router markers (run 013); 2 M4 markers at the abutted row buffers' pins after 64 passes, none on M5 to M7 or a supply net (run 015) | runs 013, 015 |
 | power (workload) | reported | 88.69 mW | run 013 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); the CI figures from `make ci` on a clean clone (run 009, repeated on commit b0494e8 in about 42 minutes while a detailed route shared the machine).
+Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 38 min 30 s on a clean copy of the working tree at six cores (make -j, flow beside the sign-off runs), against 45 min 58 s run serially.
 
 ## RTL freeze
 
