@@ -80,4 +80,6 @@ No marker is on M5, M6 or M7, and none touches VDD or VSS. The two that are left
 
 Row buffers 0 to 2 stood abutted, and each upper macro's ``macro_data[0]`` pin lies at its south edge, within the M4 spacing of the lower macro's obstruction. No route to that pin can be legal, so the router kept both markers from pass 6 to the end. The floorplan now places the three row buffers one step of the 2.16 um macro grid apart, which needs 4.32 um more of the west column's 169.02 um. The change reruns the flow from the floorplan, which did not fit in this run, so the grid's LVS and routing results wait for that run.
 
+The floorplan check now requires the 2.16 um gap. It passed on a floorplan written with the change and failed on run 015's stitched database (``FAIL row buffers 0 to 2 stand in one column on the core's south edge, 2.16 um apart``).
+
 The detailed route stage now fails when the router leaves markers, and writes its database as ``5_2_droute_markers.odb`` first. The ECO stage was run by hand on that database (below).
