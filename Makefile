@@ -48,7 +48,7 @@ pdn: scan
 	  $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,3_place,flow/place.tcl flow/shift_sdc.tcl flow/picture.tcl constraints/dsc_shift.sdc $(FLOW_COMMON) $(FLOW_DIR)/2_3_pdn.odb,\
+	$(call stage,3_place,flow/place.tcl flow/global_place.tcl flow/shift_sdc.tcl flow/picture.tcl constraints/dsc_shift.sdc $(FLOW_COMMON) $(FLOW_DIR)/2_3_pdn.odb,\
 	  $(OPENROAD) flow/place.tcl && $(OPENROAD) flow/shift_sdc.tcl && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl)
 
 stitch: place
@@ -86,7 +86,23 @@ views-trial:
 check-floorplan: stitch
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-flow-ci: check-floorplan
+# CI takes the flow through global placement and stitches the chains on that placement, in a folder of
+# its own, so that the floorplan and chain check and the early sign-off run without repair and legalisation.
+CI_FLOW_DIR := build/ci
+CI_STEP = mkdir -p $(CI_FLOW_DIR)/logs && FLOW_DIR=$(CI_FLOW_DIR) $(OPENROAD)
+
+.PHONY: place-ci stitch-ci
+place-ci: pdn
+	@mkdir -p $(CI_FLOW_DIR)
+	cp $(FLOW_DIR)/2_3_pdn.odb $(CI_FLOW_DIR)/2_3_pdn.odb
+	$(CI_STEP) flow/place_ci.tcl > $(CI_FLOW_DIR)/logs/3_place.log 2>&1 || { tail -30 $(CI_FLOW_DIR)/logs/3_place.log; exit 1; }
+	$(CI_STEP) flow/shift_sdc.tcl > $(CI_FLOW_DIR)/logs/3_shift_sdc.log 2>&1 || { tail -30 $(CI_FLOW_DIR)/logs/3_shift_sdc.log; exit 1; }
+
+stitch-ci: place-ci
+	$(CI_STEP) flow/stitch.tcl > $(CI_FLOW_DIR)/logs/3_stitch.log 2>&1 || { tail -30 $(CI_FLOW_DIR)/logs/3_stitch.log; exit 1; }
+
+flow-ci: stitch-ci
+	CHECK_DB=$(CI_FLOW_DIR)/3_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # verification
 
@@ -120,8 +136,8 @@ reset-check:
 signoff-function:
 	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
-signoff-early: place
-	signoff run signoff/dsc.toml --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
+signoff-early: place-ci
+	signoff run signoff/dsc.toml --early $(CI_FLOW_DIR)/3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # sign-off of the final database, with the project's own checks beside it
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
