@@ -34,7 +34,7 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | routing | no marker, open or short | 177 router markers (run 013); 2 M4 markers at the abutted row buffers' pins after 64 passes, none on M5 to M7 or a supply net (run 015) | runs 013, 015 |
 | power (workload) | reported | 88.69 mW | run 013 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 38 min 30 s on a clean copy of the working tree at six cores (make -j, flow beside the sign-off runs), against 45 min 58 s run serially.
+Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time. It took 38 min 30 s when CI ran the whole place stage.
 
 ## RTL freeze
 
@@ -58,7 +58,7 @@ Open:
 - R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
 - The clock tree spreads by 148.5 ps at SS among registers at the clock-tree stage of run 015, against the aim of about 60 ps. A revised tree gained only 2 ps (run 015's record), and 5% OCV on 485 ps of insertion accounts for about 48 ps of it.
 - The hand-off Liberty models fail the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps, because `write_timing_model` leaves out the 5% OCV derates (run 017).
-- CI takes 38 min 30 s on a clean copy at six cores, against the 20 that it aims at. Synthesis (11 to 13 minutes, ABC on one core) and placement (14 minutes) set it.
+- CI takes 27 min 24 s on a clean clone, against the 20 that it aims at. Synthesis (about 12 minutes, ABC on one core) sets most of it.
 
 Known weaknesses:
 - Three pins of the pin map (``scan_in[2]``, ``scan_out[2]`` and ``clk``) lie exactly halfway between two M6 tracks, so rounding picks the track. The floorplan check repeats the flow's rounding.
@@ -71,7 +71,7 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through scan stitching with the floorplan and scan chain check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=2`, with the flow beside the sign-off runs on six cores |
+| `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through global placement in build/ci with the chains stitched on that placement, the floorplan and scan chain check, and `signoff run --early` on the globally placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=4`, with the flow beside the sign-off runs |
 | `make bench` | the twelve bench runs in Verilator, outside sign-off |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
 | `make final` | the stages after placement: scan stitching, clock tree, global and detailed route, the ECO stage, fill, GDS and the routed picture |
