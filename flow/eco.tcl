@@ -209,53 +209,115 @@ elapsed "placement and global route" $start
 # detailed route of the changed nets
 # On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. That
 # net's wires are destroyed too and the route starts again.
-set start [clock seconds]
-set attempt 0
-while 1 {
-  incr attempt
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]} message]
-  set pass 0
-  foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
-    puts "eco: route $attempt pass $pass markers $count"
-    incr pass
-  }
-  if {!$failed} break
-  set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
-  if {![llength $pins] || $attempt == 4} {
-    stage_fail "detailed route failed: $message"
-  }
-  foreach pin $pins {
-    set term [$block findITerm $pin]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      stage_fail "detailed route failed on $pin, which is on no net"
+proc route_changed_nets {block report_dir} {
+  set start [clock seconds]
+  set attempt 0
+  while 1 {
+    incr attempt
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]} message]
+    set pass 0
+    foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
+      puts "eco: route $attempt pass $pass markers $count"
+      incr pass
     }
-    set net [$term getNet]
-    puts "eco: $pin has no access point, so [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {!$failed} break
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
+    if {![llength $pins] || $attempt == 4} {
+      stage_fail "detailed route failed: $message"
     }
+    foreach pin $pins {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        stage_fail "detailed route failed on $pin, which is on no net"
+      }
+      set net [$term getNet]
+      puts "eco: $pin has no access point, so [$net getName] is routed again"
+      destroy_wire $net
+    }
+  }
+  elapsed "detailed route" $start
+}
+
+proc destroy_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-elapsed "detailed route" $start
 
 # markers that were not in the input
-set output_markers [route_markers $block]
-set new_markers {}
-foreach marker $output_markers {
-  lassign $marker type x0 y0 x1 y1
-  set known 0
-  foreach old $input_markers {
-    lassign $old old_type a0 b0 a1 b1
-    if {$old_type eq $type && $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
-      set known 1
-      break
+proc new_markers {block input_markers} {
+  set found {}
+  foreach marker [route_markers $block] {
+    lassign $marker type x0 y0 x1 y1
+    set known 0
+    foreach old $input_markers {
+      lassign $old old_type a0 b0 a1 b1
+      if {$old_type eq $type && $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        set known 1
+        break
+      }
+    }
+    if {!$known} {
+      lappend found $marker
     }
   }
-  if {!$known} {
-    lappend new_markers $marker
-  }
+  return $found
 }
-puts "eco: [llength $input_markers] markers in the input, [llength $output_markers] after the route, [llength $new_markers] new"
+
+# nets that the router's report names at the given markers
+proc marker_nets {block report markers} {
+  set dbu [$block getDbUnitsPerMicron]
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set nets {}
+  foreach {entry sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    set hit 0
+    foreach marker $markers {
+      lassign $marker type a0 b0 a1 b1
+      if {[lindex $type end] eq $layer && [lindex $box 0] <= $a1 && $a0 <= [lindex $box 2] \
+          && [lindex $box 1] <= $b1 && $b0 <= [lindex $box 3]} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} continue
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        stage_fail "the router's report names net $name, which is not in the design"
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# The router treats the wires of nets that were not rerouted as fixed, so a marker between a changed
+# net and such a wire stays (run 018 ended with 369 M2 shorts so). Both nets of every new marker are
+# routed again, for at most three rounds.
+set round 0
+while 1 {
+  incr round
+  route_changed_nets $block $report_dir
+  set new_markers [new_markers $block $input_markers]
+  puts "eco: round $round left [llength $new_markers] new markers"
+  if {![llength $new_markers] || $round == 3} break
+  set nets [marker_nets $block $report_dir/5_3_eco_drc.rpt $new_markers]
+  if {![llength $nets]} {
+    stage_fail "the router's report names no net at the [llength $new_markers] new markers"
+  }
+  foreach net $nets {
+    destroy_wire $net
+  }
+  puts "eco: [llength $nets] nets at those markers routed again"
+}
 if {[llength $new_markers]} {
   write_db $flow_dir/5_3_eco_markers.odb
   stage_fail "the router left [llength $new_markers] new markers, for example [lindex $new_markers 0] (see $report_dir/5_3_eco_drc.rpt)"
