@@ -2,9 +2,9 @@
 
 Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC's NPU. One pass runs a 3x3 depthwise and a 1x1 pointwise layer on signed INT8 data, up to 128 input and 64 output channels, skipping dead channels and skipped pixels. It is one flat block, `dsc` (top module `dsc_top`), in SystemVerilog for ASAP7 at 1.1 GHz (909 ps), with seven SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); integration notes are in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![detailed route of run 015](runs/pictures/routed-015.png)
+![detailed route of run 018](runs/pictures/routed-018.png)
 
-The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, which are listed in signoff/pending, and every other check passed or had nothing to judge (24 passed). Run 015 reran the flow from the floorplan with a power grid whose straps all lie on routing tracks and with a fixed pin map, to remove the router markers and LVS shorts of run 013 at their cause (see its record). The block is not signed off.
+The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, and every other check passed or had nothing to judge (24 passed). Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers. In run 018 the detailed route converged to no marker by itself and LVS of its GDS passed. Its ECO stage, which repairs hold and slew on the routed wires, did not finish, so run 018's sign-off figures below come from its detailed route before the ECO (see its record). The block is not signed off.
 
 ## Targets and results
 
@@ -19,19 +19,19 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 013 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 013 |
 | equivalence, RTL match | proved | passed | run 013 |
-| cells | planned about 100,000 | 111,588 synthesized; 108,938 placed, without taps and fill | runs 008, 013 |
-| utilization | 53% at the start | 52.98% at the start, 53.59% routed | runs 008, 013 |
+| cells | planned about 100,000 | 111,588 synthesized; 108,333 placed, without taps and fill | runs 008, 018 |
+| utilization | 53% at the start | 52.98% at the start, 53.50% routed | runs 008, 018 |
 | outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008 |
-| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the final netlist | runs 010, 013 |
-| reserved M7 tracks | no shape of the block | 0 on the routed database | run 013 |
+| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 018 |
+| reserved M7 tracks | no shape of the block | 0 on the routed database | run 018 |
 | Vt mix | SLVT <= 28%, RVT >= 30% | 15.41% SLVT, 8.06% LVT, 76.53% RVT closed (run 013); 1.13% SLVT, 8.31% LVT, 90.56% RVT after the Vt stage on it (run 017) | runs 013, 017 |
 | leakage at TT | reported | 189.7 uW of cells (SLVT 168.6) closed, 35.5 uW after the Vt stage; 902.3 uW of macros (estimate) | runs 013, 017 |
-| clock insertion, skew | reported; spread about 60 ps at SS | 226 to 375 ps at SS, 136 to 222 ps at FF (extracted, run 013); 387.5 to 535.9 ps at SS, global skew 148.5 ps with OCV, late spread 88.7 ps (clock-tree stage, run 015) | runs 013, 015 |
+| clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps; 151.2 to 212.5 ps at FF (mean 192.2), late spread 38.7 ps (extracted, routed) | run 018 |
 | static IR drop | 2% per rail | 0.87% VDD, 0.90% VSS | run 013 |
 | DRC | clean | passed (90 of 450 windows) | run 013 |
-| LVS | clean | 3 shorts at the old grid's via stacks (run 013); run 015 not yet checked | run 013 |
+| LVS | clean | passed (3 shorts at the old grid's via stacks in run 013) | run 018, before the ECO |
 | slew | Liberty limits | 20 pins at SS over 0.32 ns | run 013 |
-| routing | no marker, open or short | 177 router markers (run 013); 2 M4 markers at the abutted row buffers' pins after 64 passes, none on M5 to M7 or a supply net (run 015) | runs 013, 015 |
+| routing | no marker, open or short | router: 0 markers after 6 passes (177 in run 013, 2 in run 015); the ECO route left 369 M2 shorts and did not finish | run 018 |
 | power (workload) | reported | 88.69 mW | run 013 |
 
 Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time. It took 38 min 30 s when CI ran the whole place stage.
