@@ -55,6 +55,20 @@ run 017, ``shift``         +4541.6 ps  -4.2 ps     +4724.3 ps  -1.9 ps
 
 Setup at SS ends at the stage's 12 ps margin. The hold misses of the closed database are scan links into ``lanes[2].u_pw_lane.bias_table``. Its 2 endpoints at SS miss as before, and at FF 4 of its 5 endpoints miss, with the worst unchanged. Its slew misses (20 pins at SS and 25 at FF over 0.32 ns) are the same pins, within 0.1 ps of their figures. Both are left to the ECO stage on the routed database.
 
+The stage has also run on run 018's detailed route, before that run's ECO stage (its final database was written by hand from the detailed route, see run 018). Timing is the stage's own, on parasitics extracted in the same flow:
+
+=========  ================  ================  ===================  ===================
+Flavour    Cells, routed     Cells, Vt stage   Leakage at TT,       Leakage at TT,
+           (run 018)         (run 018)         routed (run 018)     Vt stage (run 018)
+=========  ================  ================  ===================  ===================
+SLVT       16,626 (15.35%)   1,230 (1.14%)     165.9 uW             12.7 uW
+LVT        8,488 (7.84%)     8,623 (7.96%)     12.1 uW              11.7 uW
+RVT        83,219 (76.82%)   98,480 (90.90%)   8.8 uW               10.4 uW
+cells      108,333           108,333           186.8 uW             34.8 uW
+=========  ================  ================  ===================  ===================
+
+After the stage, setup is +12.0 ps at SS (the margin) and +159.8 ps at FF, and hold is +14.5 ps at SS and -11.5 ps at FF, the start database's own miss on a scan link into ``u_out.entries``, which the stage leaves as it is. ``signoff run signoff/dsc_vt.toml`` has not run on this database.
+
 Where the limit was met
 -----------------------
 
@@ -81,11 +95,14 @@ Runs
 Run         What ran                                                         Result
 ==========  ===============================================================  ==================================
 013         closure to GDS and full sign-off of ``dsc``                      closed database above
-016         ``flow/vt.tcl`` on run 013's database, then ``signoff run         SLVT 1.08%, LVT 14.26%, RVT
-            signoff/dsc_vt.toml --only timing,frozen``                       84.66%, 40.2 uW of cells, setup
-                                                                             +12.0 ps at SS
+016         ``flow/vt.tcl`` on run 013's database, then ``signoff run        SLVT 1.08%, LVT 14.26%, RVT
+            signoff/dsc_vt.toml --only timing,frozen``                       84.66%, 40.2 uW of cells, and
+                                                                             setup +12.0 ps at SS
 017         the same, with the rounds of undoing described above, then       figures above
             ``--only frozen,slack,electrical``
+018         ``flow/vt.tcl`` on run 018's detailed route before the ECO,      SLVT 1.14%, LVT 7.96%, RVT 90.90%,
+            then the project's scripts                                       34.8 uW of cells, setup +12.0 ps
+                                                                             at SS
 ==========  ===============================================================  ==================================
 
 In run 016 a batch whose misses were not cleared after six rounds was undone whole, and every one of its cells was barred from the rest of the step, so the move from LVT to RVT kept only its first batch. Run 017 added the later rounds and lets the cells of an undone batch be tried again.

@@ -1,5 +1,5 @@
 018: full pass with the row buffers spaced and the ECO stage
-===========================================================
+============================================================
 
 Run 018 ran ``make final NUM_CORES=12`` from synthesis on commit b25c4dc, which is run 015's flow with the three row buffers 2.16 um apart, the pin map's M6 heights on exact tracks and global placement in a file of its own (flow/global_place.tcl, the same commands as before). It is the first run in which the ECO stage is part of ``make final``.
 
@@ -20,7 +20,7 @@ ECO, before repair      setup +10.9 ps at SS and +159.9 ps at FF; hold +14.5 ps 
                         -11.5 ps at FF (20 endpoints, TNS -58.1 ps); 36 pins at SS and 42
                         at FF over a slew or load limit (extracted)
 ECO repair              1,243 cells added, none resized or removed, 2,416 nets routed again
-ECO route                369 M2 shorts left after 64 passes of the second route; stage failed,
+ECO route               369 M2 shorts left after 64 passes of the second route; stage failed,
                         database kept as ``5_3_eco_markers.odb``
 ======================  ==============================================================
 
