@@ -10,10 +10,10 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| setup at SS, func | 909 ps, slack >= 0 | +19.9 ps | run 013 (sign-off) |
-| setup at FF, func | slack >= 0 | +196.8 ps | run 013 |
-| hold at SS and FF, func | >= 0 | -4.2 ps at SS (2 endpoints), -1.9 ps at FF (5 endpoints) | run 013 |
-| shift at 10 ns | setup and hold >= 0 | setup +4,587 ps at SS, +4,738 ps at FF; hold as in func (the same SI links) | run 013 |
+| setup at SS, func | 909 ps, slack >= 0 | +8.5 ps | run 018, before the ECO (sign-off) |
+| setup at FF, func | slack >= 0 | +155.9 ps | run 018, before the ECO |
+| hold at SS and FF, func | >= 0 | +14.5 ps at SS, -11.5 ps at FF (20 endpoints, scan links), -0.1 ps at TT (1 endpoint) | run 018, before the ECO |
+| shift at 10 ns | setup and hold >= 0 | setup +4,517 ps at SS, +4,697 ps at FF; hold as in func (the same SI links) | run 018, before the ECO |
 | throughput (workload) | >= 90% of the bound | 98.3% | run 013 (bench `case=workload`) |
 | bench, gatesim | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and final netlists | run 013 |
 | coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 013 |
@@ -24,13 +24,13 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008 |
 | scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 018 |
 | reserved M7 tracks | no shape of the block | 0 on the routed database | run 018 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.41% SLVT, 8.06% LVT, 76.53% RVT closed (run 013); 1.13% SLVT, 8.31% LVT, 90.56% RVT after the Vt stage on it (run 017) | runs 013, 017 |
-| leakage at TT | reported | 189.7 uW of cells (SLVT 168.6) closed, 35.5 uW after the Vt stage; 902.3 uW of macros (estimate) | runs 013, 017 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 15.35% SLVT, 7.84% LVT, 76.82% RVT routed; 1.14% SLVT, 7.96% LVT, 90.90% RVT after the Vt stage on it | run 018, before the ECO |
+| leakage at TT | reported | 186.8 uW of cells (SLVT 165.9) routed, 34.8 uW after the Vt stage; 902.3 uW of macros (estimate) | run 018, before the ECO |
 | clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps; 151.2 to 212.5 ps at FF (mean 192.2), late spread 38.7 ps (extracted, routed) | run 018 |
 | static IR drop | 2% per rail | 0.87% VDD, 0.90% VSS | run 013 |
 | DRC | clean | passed (90 of 450 windows) | run 013 |
 | LVS | clean | passed (3 shorts at the old grid's via stacks in run 013) | run 018, before the ECO |
-| slew | Liberty limits | 20 pins at SS over 0.32 ns | run 013 |
+| slew | Liberty limits | 36 pins at SS and 42 at FF over 0.32 ns, mostly scan enables | run 018, before the ECO |
 | routing | no marker, open or short | router: 0 markers after 6 passes (177 in run 013, 2 in run 015); the ECO route left 369 M2 shorts and did not finish | run 018 |
 | power (workload) | reported | 88.69 mW | run 013 |
 
@@ -53,15 +53,14 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics (part of `make final`), fill and streaming. The Vt stage `dsc_vt` has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Run 015 is at the detailed route (see its record). Its ECO stage, final stage and sign-off have not run, so the router markers, LVS shorts, hold and slew misses of run 013 stay in signoff/pending until they do.
-- The Vt stage has run only on run 013's database (runs 016 and 017: SLVT 15.41% to 1.13%, cell leakage at TT 189.7 to 35.5 uW), and `signoff run signoff/dsc_vt.toml` has not run in full.
+- The ECO stage of run 018 stopped with 369 M2 shorts between the nets that it changed and wires that it treats as fixed. The stage now reroutes the nets at such markers in further rounds, which has not yet run. Until it does, hold at FF (scan links), slew on the `scan_en` tree and the routing check stay in signoff/pending, and the sign-off figures above are those of run 018's detailed route before the ECO, judged with a copy of the configuration pointed at it.
+- `signoff run signoff/dsc_vt.toml` has not run in full. The Vt stage has run on run 018's routed database (SLVT 15.35% to 1.14%, cell leakage at TT 186.8 to 34.8 uW).
 - R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
-- The clock tree spreads by 148.5 ps at SS among registers at the clock-tree stage of run 015, against the aim of about 60 ps. A revised tree gained only 2 ps (run 015's record), and 5% OCV on 485 ps of insertion accounts for about 48 ps of it.
+- Register clock insertion spreads by 62.7 ps at SS on run 018's routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
 - The hand-off Liberty models fail the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps, because `write_timing_model` leaves out the 5% OCV derates (run 017).
 - CI takes 27 min 24 s on a clean clone, against the 20 that it aims at. Synthesis (about 12 minutes, ABC on one core) sets most of it.
 
 Known weaknesses:
-- Three pins of the pin map (``scan_in[2]``, ``scan_out[2]`` and ``clk``) lie exactly halfway between two M6 tracks, so rounding picks the track. The floorplan check repeats the flow's rounding.
 - The kept prefix adders cost about 12,500 cells.
 - Four mutants survive, none of which changes a port in any cycle or, for one, more than the latency of the first tile request (see the test plan in the specification).
 
