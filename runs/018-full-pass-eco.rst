@@ -73,7 +73,9 @@ slack                  setup +8.5 ps at SS, +108.3 ps at TT, +155.9 ps at FF (fu
                        shift the same hold, setup +4,517 ps at SS
 electrical             slew over 0.32 ns at 36 pins at SS, 33 at TT and 42 at FF, 37 of
                        the 42 at FF scan enables on the ``scan_en`` tree
-drc, routing, ir           running when this record was written
+ir                     0.83% on VDD and 0.98% on VSS (limit 2%), 88.9 mW on the workload;
+                       run 013's grid gave 0.87% and 0.90%
+drc, routing           running when this record was written
 =====================  =================================================================
 
 The project's own scripts on the same database: scan shift passed through all eight chains (1,521 cycles), no shape on a reserved M7 track (96,724 shapes checked), utilization 53.50% with 108,333 cells of 14,220.0 um2, Vt mix 15.35% SLVT, 7.84% LVT and 76.82% RVT, and cell leakage at TT of 186.8 uW (SLVT 165.9 uW), with 902.3 uW of macros from their typical view (an estimate).

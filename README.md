@@ -27,12 +27,12 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | Vt mix | SLVT <= 28%, RVT >= 30% | 15.35% SLVT, 7.84% LVT, 76.82% RVT routed; 1.14% SLVT, 7.96% LVT, 90.90% RVT after the Vt stage on it | run 018, before the ECO |
 | leakage at TT | reported | 186.8 uW of cells (SLVT 165.9) routed, 34.8 uW after the Vt stage; 902.3 uW of macros (estimate) | run 018, before the ECO |
 | clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps; 151.2 to 212.5 ps at FF (mean 192.2), late spread 38.7 ps (extracted, routed) | run 018 |
-| static IR drop | 2% per rail | 0.87% VDD, 0.90% VSS | run 013 |
+| static IR drop | 2% per rail | 0.83% VDD, 0.98% VSS | run 018, before the ECO |
 | DRC | clean | passed (90 of 450 windows) | run 013 |
 | LVS | clean | passed (3 shorts at the old grid's via stacks in run 013) | run 018, before the ECO |
 | slew | Liberty limits | 36 pins at SS and 42 at FF over 0.32 ns, mostly scan enables | run 018, before the ECO |
 | routing | no marker, open or short | router: 0 markers after 6 passes (177 in run 013, 2 in run 015); the ECO route left 369 M2 shorts and did not finish | run 018 |
-| power (workload) | reported | 88.69 mW | run 013 |
+| power (workload) | reported | 88.9 mW | run 018, before the ECO |
 
 Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time. It took 38 min 30 s when CI ran the whole place stage.
 
