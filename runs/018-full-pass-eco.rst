@@ -75,7 +75,11 @@ electrical             slew over 0.32 ns at 36 pins at SS, 33 at TT and 42 at FF
                        the 42 at FF scan enables on the ``scan_en`` tree
 ir                     0.83% on VDD and 0.98% on VSS (limit 2%), 88.9 mW on the workload;
                        run 013's grid gave 0.87% and 0.90%
-drc, routing           running when this record was written
+drc                    3 of 4 items passed in 90 of 450 windows; 2 markers of V7.M7.EN.1
+                       (V7 enclosed by M7 on two opposite sides by 11 nm) at (40.98, 2.38)
+                       and (46.35, 2.38), V7 cuts 0.22 um above the core's south edge at the
+                       ends of two M7 straps; run 013's grid had none
+routing                not finished when this record was written
 =====================  =================================================================
 
 The project's own scripts on the same database: scan shift passed through all eight chains (1,521 cycles), no shape on a reserved M7 track (96,724 shapes checked), utilization 53.50% with 108,333 cells of 14,220.0 um2, Vt mix 15.35% SLVT, 7.84% LVT and 76.82% RVT, and cell leakage at TT of 186.8 uW (SLVT 165.9 uW), with 902.3 uW of macros from their typical view (an estimate).

@@ -28,7 +28,7 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | leakage at TT | reported | 186.8 uW of cells (SLVT 165.9) routed, 34.8 uW after the Vt stage; 902.3 uW of macros (estimate) | run 018, before the ECO |
 | clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps; 151.2 to 212.5 ps at FF (mean 192.2), late spread 38.7 ps (extracted, routed) | run 018 |
 | static IR drop | 2% per rail | 0.83% VDD, 0.98% VSS | run 018, before the ECO |
-| DRC | clean | passed (90 of 450 windows) | run 013 |
+| DRC | clean | 2 markers of V7.M7.EN.1 at the south ends of two M7 straps, in 90 of 450 windows (run 013's grid passed) | run 018, before the ECO |
 | LVS | clean | passed (3 shorts at the old grid's via stacks in run 013) | run 018, before the ECO |
 | slew | Liberty limits | 36 pins at SS and 42 at FF over 0.32 ns, mostly scan enables | run 018, before the ECO |
 | routing | no marker, open or short | router: 0 markers after 6 passes (177 in run 013, 2 in run 015); the ECO route left 369 M2 shorts and did not finish | run 018 |
@@ -55,6 +55,7 @@ Closed: the specification and interface, the reference model and its cases, the 
 Open:
 - The ECO stage of run 018 stopped with 369 M2 shorts between the nets that it changed and wires that it treats as fixed. The stage now reroutes the nets at such markers in further rounds, which has not yet run. Until it does, hold at FF (scan links), slew on the `scan_en` tree and the routing check stay in signoff/pending, and the sign-off figures above are those of run 018's detailed route before the ECO, judged with a copy of the configuration pointed at it.
 - `signoff run signoff/dsc_vt.toml` has not run in full. The Vt stage has run on run 018's routed database (SLVT 15.35% to 1.14%, cell leakage at TT 186.8 to 34.8 uW).
+- DRC of run 018's GDS found 2 markers of V7.M7.EN.1 (V7 enclosure by M7) at V7 cuts 0.22 um above the core's south edge, at the ends of two M7 straps. The grid stage has not been changed for them yet. The sign-off routing check had not finished on run 018's GDS at the time of this landing.
 - R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
 - Register clock insertion spreads by 62.7 ps at SS on run 018's routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
 - The hand-off Liberty models fail the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps, because `write_timing_model` leaves out the 5% OCV derates (run 017).
