@@ -261,7 +261,19 @@ set block [ord::get_db_block]
 read_mode_constraints $model_sdc $block 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-file delete $lib_file
-write_timing_model -library_name $library -cell_name dsc_top $lib_file
-puts "views: $tag model written to $lib_file"
+set nominal_lib $work_dir/[file rootname [file tail $lib_file]]_[expr {[string match buses* $step] ? "buses_" : ""}]nominal.lib
+set early_file [file rootname $lib_file]_early.lib
+file delete $lib_file $early_file $nominal_lib
+write_timing_model -library_name $library -cell_name dsc_top $nominal_lib
+
+# the derates' share of each port's timing (flow/port_slacks.tcl)
+source flow/port_slacks.tcl
+set shares_file $work_dir/[file rootname [file tail $lib_file]]_[expr {[string match buses* $step] ? "buses_" : ""}]shares.txt
+if {[catch {write_derate_shares $shares_file $library $model_sdc} message]} {
+  stage_fail "views: $message"
+}
+if {[catch {exec python3 flow/model_ocv.py $nominal_lib $shares_file $lib_file $early_file 2>@1} message]} {
+  stage_fail "views: flow/model_ocv.py failed: $message"
+}
+puts "views: $tag models written to $lib_file (late) and $early_file (early), derate shares in $shares_file"
 puts "STAGE DONE: views $step"

@@ -1,45 +1,14 @@
 # usage: CORNER=slow|fast [VIEWS_DIR=build/views] openroad -no_init -exit scripts/check_port_timing.tcl
 
-# port slack with zero port delays
-# A port that no path reaches has no slack on either side.
-proc write_port_slacks {file} {
-  set out [open $file w]
-  set ports {}
-  foreach object [get_ports *] {
-    dict set ports [get_full_name $object] $object
-  }
-  foreach port [lsort [dict keys $ports]] {
-    if {$port eq "clk"} continue
-    set object [dict get $ports $port]
-    set direction [get_property $object direction]
-    if {$direction ni {input output}} continue
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set values {}
-    foreach delay {max min} {
-      set ends [find_timing_paths -path_delay $delay $side $object -group_path_count 1 -endpoint_path_count 1]
-      lappend values [expr {[llength $ends] ? [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
-    }
-    puts $out [list $port $direction {*}$values]
-  }
-  close $out
-}
-
-# Both sides are timed with every port delay at 0 from the clk port's edge and no clock uncertainty,
-# so that a difference of slack at a port is the model's own error there.
-proc zero_port_delays {} {
-  set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-  unset_input_delay $inputs
-  unset_output_delay [all_outputs]
-  set_input_delay 0 -clock clk $inputs
-  set_output_delay 0 -clock clk [all_outputs]
-  set_clock_uncertainty 0 [all_clocks]
-}
+source flow/port_slacks.tcl
 
 # model side, in a session of its own
-# The model stands alone in a wrapper with the block's ports and the SDC's output load.
+# The model stands alone in a wrapper with the block's ports and the SDC's output load. The late library
+# times late paths and setup, the early one early paths and hold, as a top level reads them.
 if {[info exists ::env(PORT_TIMING_STEP)] && $::env(PORT_TIMING_STEP) eq "model"} {
   set work_dir $::env(PORT_TIMING_DIR)
-  read_liberty $::env(PORT_TIMING_LIB)
+  read_liberty -max $::env(PORT_TIMING_LATE)
+  read_liberty -min $::env(PORT_TIMING_EARLY)
   read_verilog $work_dir/wrapper.v
   link_design dsc_model
   source $work_dir/model.sdc
@@ -65,6 +34,7 @@ if {![dict exists $tags $corner]} {
 set tag [dict get $tags $corner]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set model_lib $views_dir/dsc_top_[string tolower $tag].lib
+set early_lib $views_dir/dsc_top_[string tolower $tag]_early.lib
 set views_sdc $views_dir/work/dsc_func_views.sdc
 set work_dir build/port_timing/[file tail $views_dir]/$corner
 file mkdir $work_dir
@@ -73,7 +43,7 @@ file mkdir $work_dir
 set list_ps 2.0
 set limit_ps 5.0
 
-foreach file [list $model_lib $views_sdc $views_dir/views.log] {
+foreach file [list $model_lib $early_lib $views_sdc $views_dir/views.log] {
   if {![file exists $file]} {
     stage_fail "check_port_timing: $file is missing, so the views have not been written"
   }
@@ -111,8 +81,9 @@ set period [get_property [get_clocks clk] period]
 set sdc_text [read [open $views_sdc]]
 set out [open $work_dir/model.sdc w]
 puts $out "create_clock -name clk -period $period \[get_ports clk\]"
-# the load and the design-wide derates, as the top level applies them to the model's arcs
-foreach line [regexp -all -inline -line {^\s*set_(?:load|timing_derate)\s[^$]*$} $sdc_text] {
+# the output load as the SDC gives it. The models carry the block's derates (flow/model_ocv.py), so the
+# top level applies none to their arcs.
+foreach line [regexp -all -inline -line {^\s*set_load\s[^$]*$} $sdc_text] {
   puts $out [string trim $line]
 }
 close $out
@@ -140,7 +111,7 @@ close $out
 
 # the model is read by OpenSTA alone, since an OpenROAD session links no cell without a LEF
 set command [list sta -no_init -no_splash -exit [info script]]
-if {[catch {exec env PORT_TIMING_STEP=model PORT_TIMING_DIR=$work_dir PORT_TIMING_LIB=$model_lib {*}$command > $work_dir/model.log 2>@1}]} {
+if {[catch {exec env PORT_TIMING_STEP=model PORT_TIMING_DIR=$work_dir PORT_TIMING_LATE=$model_lib PORT_TIMING_EARLY=$early_lib {*}$command > $work_dir/model.log 2>@1}]} {
   puts [exec tail -20 $work_dir/model.log]
   stage_fail "check_port_timing: the model session failed, see $work_dir/model.log"
 }
@@ -163,7 +134,7 @@ set block_slacks [read_slacks $work_dir/block.txt]
 set model_slacks [read_slacks $work_dir/model.txt]
 set report $work_dir/port_timing.rpt
 set out [open $report w]
-puts $out "port timing of $model_lib against $design_odb at $tag"
+puts $out "port timing of $model_lib (late) and $early_lib (early) against $design_odb at $tag"
 puts $out "model slack less block slack, with port delays 0 at the clk port and no uncertainty; listed above $list_ps ps, failing above $limit_ps ps"
 puts $out [format "%-16s %-6s %-6s %10s %10s %8s" port dir check model block diff]
 set failures {}

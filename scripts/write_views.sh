@@ -108,9 +108,11 @@ fi
 
 # every view promised
 files="dsc_top.lef dsc_top.v dsc_top_func.sdc dsc_top_shift.sdc dsc_top_ss.lib dsc_top_ff.lib"
+files+=" dsc_top_ss_early.lib dsc_top_ff_early.lib"
 if (( ! trial )); then
   files+=" dsc_top.gds dsc_top_ss.spef dsc_top_ff.spef"
-  files+=" buses/dsc_top_ss.lib buses/dsc_top_ff.lib buses/dsc_top_ss.spef buses/dsc_top_ff.spef"
+  files+=" buses/dsc_top_ss.lib buses/dsc_top_ff.lib buses/dsc_top_ss_early.lib buses/dsc_top_ff_early.lib"
+  files+=" buses/dsc_top_ss.spef buses/dsc_top_ff.spef"
 fi
 for file in $files; do
   [[ -s $views/$file ]] || fail "$views/$file was not written"
