@@ -28,10 +28,13 @@ View                        How it is made
 ``dsc_top_ss.spef``         ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` and the
                             platform's via resistances, as at sign-off
 ``dsc_top_ff.spef``         the same extraction
-``dsc_top_ss.lib``          ``write_timing_model`` with the SS libraries and ``dsc_top_ss.spef``, from
-                            ``dsc_top_func.sdc`` without ``set_driving_cell``, so that no driver delay
-                            is counted into the arcs
+``dsc_top_ss.lib``          late model at SS: ``write_timing_model`` with the SS libraries and
+                            ``dsc_top_ss.spef``, from ``dsc_top_func.sdc`` without
+                            ``set_driving_cell``, so that no driver delay is counted into the arcs,
+                            then ``flow/model_ocv.py`` (see below)
+``dsc_top_ss_early.lib``    early model at SS, from the same session
 ``dsc_top_ff.lib``          the same at FF
+``dsc_top_ff_early.lib``
 ``buses/dsc_top_ss.spef``   extraction of a copy with a wire on every reserved M7 track over the die
                             height, coupling kept down to 0.001 fF. The buses' own sections are left
                             out, and the coupling to them stays listed against their nodes, so a
@@ -40,8 +43,25 @@ View                        How it is made
 ``buses/dsc_top_ss.lib``    ``write_timing_model`` on that copy at SS, with the coupling to the buses
                             counted twice on late paths and not at all on early ones (buses switching
                             against and with the block's nets), and all other coupling once
+``buses/dsc_top_ss_early.lib``
 ``buses/dsc_top_ff.lib``    the same at FF
+``buses/dsc_top_ff_early.lib``
 ==========================  ==========================================================================
+
+On-chip variation in the models. ``write_timing_model`` sets the constraints' timing derates aside
+while it builds the arcs, and gives each output one clock-to-output table, that of its latest path.
+The model's session therefore times every port with zero port delays twice, with the block's derates
+(5% on cells and nets, 10% on the SRAMs) and without them, for rising and falling data separately, and
+``flow/model_ocv.py`` writes two libraries from the derate-free model: setup and hold arcs shifted by
+the derates' share of the port's slack; clock-to-output tables anchored to the block's own latest
+derated arrival (late library) or earliest derated arrival (early library) at the SDC's output load,
+with ``write_timing_model``'s slope over the load times the cell derate; the clock tree path arcs
+derated. ``make port-timing`` times both libraries in a wrapper at the SDC's load against the block: at
+that load the output figures agree by construction, so the check tests the libraries as written and
+read, and the input arcs as shifted; it does not test the tables' slope at other loads. A top level reads the late library for
+late paths and setup and the early one for early paths and hold (``read_liberty -max`` and ``-min`` in
+OpenSTA), and applies no derate of its own to the block's arcs, which already carry the block's. The
+shares of each model are in ``work/*_shares.txt``.
 
 Pin map
 -------

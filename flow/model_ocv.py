@@ -11,17 +11,18 @@ such a model, with the derates' share of each port's timing measured on the bloc
   early library  the same setup and hold arcs; clock-to-output tables as the earliest derated arrival,
                  min_clock_tree_path early-derated
 
-A clock-to-output table T(C) becomes k T(C) + (A - k N), where N is the latest arrival without derates at
-the measured load (the table's own path), A the derated arrival that the library stands for (latest or
-earliest) and k the design-wide cell derate of that side. The table then gives A at the measured load and
-keeps the derate's slope over the load.
+A clock-to-output table T(C) becomes k (T(C) - T(L)) + A, where L is the port's load in the constraints,
+A the derated arrival at the port that the library stands for (latest or earliest, measured on the
+block with that load) and k the design-wide cell derate of that side. The table then gives the block's
+own arrival at the constraints' load, and keeps the derate's slope over the load.
 
 usage: model_ocv.py MODEL SHARES LATE_LIB EARLY_LIB
 SHARES holds one line a figure:
   derate late|early K
   library NAME                      (library name of the late model; the early one gets _early)
   input PORT setup|hold rise|fall SHIFT_PS        (none where no path reaches the port)
-  output PORT late|early rise|fall ARRIVAL_PS NOMINAL_PS
+  load PORT CAP_FF                                (the output's load in the constraints)
+  output PORT late|early rise|fall ARRIVAL_PS     (none where no path reaches the port)
 rise and fall are the data's edge at the port: rise_constraint and cell_rise take the rise figures.
 """
 import re
@@ -33,7 +34,7 @@ def fail(message):
 
 
 def read_shares(path):
-    derates, library, inputs, outputs = {}, None, {}, {}
+    derates, library, inputs, outputs, loads = {}, None, {}, {}, {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -48,10 +49,12 @@ def read_shares(path):
                       and fields[3] in ("rise", "fall")):
                     inputs.setdefault(fields[1], {})[(fields[2], fields[3])] = (
                         None if fields[4] == "none" else float(fields[4]))
-                elif (fields[0] == "output" and len(fields) == 6 and fields[2] in ("late", "early")
+                elif (fields[0] == "output" and len(fields) == 5 and fields[2] in ("late", "early")
                       and fields[3] in ("rise", "fall")):
                     outputs.setdefault(fields[1], {})[(fields[2], fields[3])] = (
-                        None if fields[4] == "none" else (float(fields[4]), float(fields[5])))
+                        None if fields[4] == "none" else float(fields[4]))
+                elif fields[0] == "load" and len(fields) == 3:
+                    loads[fields[1]] = float(fields[2])
                 else:
                     raise ValueError
             except ValueError:
@@ -60,7 +63,25 @@ def read_shares(path):
         fail(f"{path} gives no late and early derate")
     if library is None:
         fail(f"{path} names no library")
-    return derates, library, inputs, outputs
+    missing = sorted(set(outputs) - set(loads))
+    if missing:
+        fail(f"{path} gives no load for {missing[:5]}")
+    return derates, library, inputs, outputs, loads
+
+
+def interpolate(index, values, load):
+    """OpenSTA's reading of a one-dimensional table: linear, and extrapolated from the end segments."""
+    if len(index) != len(values) or len(index) < 2:
+        fail(f"a table of {len(values)} values over {len(index)} loads")
+    for position in range(1, len(index)):
+        if load <= index[position] or position == len(index) - 1:
+            x0, x1 = index[position - 1], index[position]
+            y0, y1 = values[position - 1], values[position]
+            return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", text)]
 
 
 def scale_values(text, transform):
@@ -70,7 +91,7 @@ def scale_values(text, transform):
     return re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", one, text)
 
 
-def write_model(lines, side, derates, library, inputs, outputs, path):
+def write_model(lines, side, derates, library, inputs, outputs, loads, path):
     k = derates[side]
     out = []
     pin = None
@@ -97,6 +118,11 @@ def write_model(lines, side, derates, library, inputs, outputs, path):
         if match and match.group(1) in ("cell_rise", "cell_fall", "rise_transition", "fall_transition",
                                          "rise_constraint", "fall_constraint"):
             table = match.group(1)
+            index = None
+        if stripped.startswith("index_1("):
+            index = numbers(stripped[len("index_1("):])
+        if stripped.startswith("index_2("):
+            fail(f"pin {pin}: a two-dimensional {table} table, which this script does not adjust")
         if stripped.startswith("values(") or in_values:
             in_values = not stripped.endswith(");")
             transform = None
@@ -115,8 +141,10 @@ def write_model(lines, side, derates, library, inputs, outputs, path):
                 figures = outputs.get(pin, {}).get((side, edge))
                 if figures is None:
                     fail(f"no {side} {edge} arrival for output {pin}")
-                arrival, nominal = figures
-                transform = lambda value, arrival=arrival, nominal=nominal: k * value + arrival - k * nominal
+                if index is None or not stripped.endswith(");"):
+                    fail(f"pin {pin}: its {table} table is not one line of values over index_1")
+                anchor = interpolate(index, numbers(stripped[len("values("):]), loads[pin])
+                transform = lambda value, arrival=figures, anchor=anchor: k * (value - anchor) + arrival
                 seen_outputs.add((pin, edge))
             elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
                 factor = derates["early" if timing_type.startswith("min") else "late"]
@@ -147,11 +175,11 @@ def main():
     if len(sys.argv) != 5:
         fail("usage: model_ocv.py MODEL SHARES LATE_LIB EARLY_LIB")
     model, shares, late, early = sys.argv[1:]
-    derates, library, inputs, outputs = read_shares(shares)
+    derates, library, inputs, outputs, loads = read_shares(shares)
     with open(model) as handle:
         lines = handle.readlines()
-    write_model(lines, "late", derates, library, inputs, outputs, late)
-    write_model(lines, "early", derates, library, inputs, outputs, early)
+    write_model(lines, "late", derates, library, inputs, outputs, loads, late)
+    write_model(lines, "early", derates, library, inputs, outputs, loads, early)
 
 
 if __name__ == "__main__":

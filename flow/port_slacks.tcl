@@ -47,8 +47,9 @@ proc write_port_slacks {file} {
 
 # The derates' share of each port's timing, for flow/model_ocv.py. write_timing_model sets the derates
 # aside, so each port is timed with them and without them. Inputs: the share of setup and hold slack.
-# Outputs: the latest arrival with and without derates, and the earliest with them, each from the slack
-# against 0 at the port. The design-wide cell derates are read from the SDC; a derate on named cells (the
+# Outputs: the latest and the earliest arrival with derates, each from the slack
+# against 0 at the port, and the port's load. The design-wide cell derates are read from the SDC (for
+# the slope of the clock-to-output tables over the load); a derate on named cells (the
 # SRAMs) is in the measured shares but not in those factors. The session's port delays and derates are
 # changed.
 proc write_derate_shares {file library sdc} {
@@ -58,7 +59,8 @@ proc write_derate_shares {file library sdc} {
   close $in
   foreach line [split $text "\n"] {
     set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] ne "set_timing_derate" || "-cell_delay" ni $words} continue
+    # write_sdc gives a derate on cells and nets alike without a type flag
+    if {[lindex $words 0] ne "set_timing_derate" || "-net_delay" in $words || "-cell_check" in $words} continue
     set side [expr {"-early" in $words ? "early" : ("-late" in $words ? "late" : "")}]
     set factor [lsearch -all -inline -regexp $words {^[0-9.]+$}]
     set objects [lsearch -all -inline -regexp [lrange $words 1 end] {^[^-0-9]}]
@@ -67,6 +69,13 @@ proc write_derate_shares {file library sdc} {
     }
     if {![llength $objects]} {
       dict set derates $side $factor
+    }
+  }
+  # output loads as write_sdc gives them, one port a line
+  set loads {}
+  foreach {-> load ports} [regexp -all -inline {set_load\s+-pin_load\s+([0-9.eE+-]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $text] {
+    foreach port $ports {
+      dict set loads $port $load
     }
   }
   set period [get_property [get_clocks clk] period]
@@ -93,13 +102,12 @@ proc write_derate_shares {file library sdc} {
         foreach check {setup hold} value [list $late $early] nominal_value [list $nominal_late $nominal_early] {
           puts $out "input $port $check $edge [expr {"none" in [list $value $nominal_value] ? "none" : [format %.3f [expr {$nominal_value - $value}]]}]"
         }
-      } elseif {"none" in [list $late $nominal_late]} {
-        puts $out "output $port late $edge none none"
-        puts $out "output $port early $edge none none"
       } else {
-        set latest_nominal [expr {$period - $nominal_late}]
-        puts $out [format "output %s late %s %.3f %.3f" $port $edge [expr {$period - $late}] $latest_nominal]
-        puts $out [expr {$early eq "none" ? "output $port early $edge none none" : [format "output %s early %s %.3f %.3f" $port $edge $early $latest_nominal]}]
+        if {$edge eq "rise"} {
+          puts $out "load $port [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0}]"
+        }
+        puts $out "output $port late $edge [expr {$late eq "none" ? "none" : [format %.3f [expr {$period - $late}]]}]"
+        puts $out "output $port early $edge [expr {$early eq "none" ? "none" : [format %.3f $early]}]"
       }
     }
   }
