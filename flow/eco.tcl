@@ -207,6 +207,18 @@ global_connect
 check_supplies
 elapsed "placement and global route" $start
 
+# every other signal wire is destroyed too, and the guides kept, so that the router treats no wire as fixed.
+# Runs 018 and 019 routed only the changed nets (and, in 019, both nets of each marker in two more rounds):
+# each route stopped at the same 369 M2 shorts and spacing markers beside new hold buffers, where an
+# unchanged net's M2 wire runs over the new cell's output pin.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: the wires of $destroyed more nets destroyed, their guides kept"
+
 # the grid's VSS M7 straps end 4 nm past their outermost V7 cut (see flow/strap_ends.tcl); the router
 # sees the longer ends before it routes
 set dbu [$block getDbUnitsPerMicron]

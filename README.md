@@ -58,7 +58,7 @@ Open:
 - DRC of run 018's GDS found 2 markers of V7.M7.EN.1 (V7 enclosure by M7) at V7 cuts 0.22 um above the core's south edge, at the ends of two M7 straps. The grid stage has not been changed for them yet. The sign-off routing check had not finished on run 018's GDS at the time of this landing.
 - R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
 - Register clock insertion spreads by 62.7 ps at SS on run 018's routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
-- The hand-off Liberty models fail the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps, because `write_timing_model` leaves out the 5% OCV derates (run 017).
+- The hand-off Liberty models failed the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps in run 017, because `write_timing_model` leaves out the OCV derates. Each corner now has a late and an early model that carry the block's derates (flow/model_ocv.py, see the integration notes); on a placed-only trial of run 018's clock-tree database the SS check compared 490 figures with a worst difference of 0.00 ps, where the models before the change missed 40 figures by up to 16.2 ps. At the constraints' load the output figures agree by construction, so the check does not test the tables' slope at other loads.
 - CI takes 27 min 24 s on a clean clone, against the 20 that it aims at. Synthesis (about 12 minutes, ABC on one core) sets most of it.
 
 Known weaknesses:
