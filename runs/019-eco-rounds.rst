@@ -30,6 +30,13 @@ Strap ends
 
 Run 018's DRC (90 of 450 windows) found 2 markers of V7.M7.EN.1 (enclosure of V7 by M7 at least 11 nm on two opposite sides) at the south ends of two VSS M7 straps. A script on run 018's database found the same geometry at the south end of every one of the 45 VSS M7 straps: pdngen ends each one at the south edge of the first M8 strap (y = 2.360 um), and the outermost cut of the M7 to M8 array stands at 2.364 um. The strap is as wide as the cut (0.032 um), so the cut is enclosed on neither side across the strap and by 4 nm along it. The ECO stage now adds a piece of strap on the strap's own track that reaches 11 nm past every such cut (flow/strap_ends.tcl); on run 018's grid database that gave 45 pieces, and a second pass over the patched grid found none to add. The grid stage is unchanged, so that the stages before the ECO keep their databases; the patch is in the ECO stage because that stage runs on every build.
 
+The patch was tried on run 018's final database before the ECO (the one that DRC had run on): flow/strap_ends.tcl extended the 45 ends, the database was written as DEF and streamed with flow/stream.sh, and ``signoff run --only drc -j 2`` on a copy of the configuration pointed at that GDS ran the deck in the same 90 of 450 windows (55 min). Every rule passed; the one failing item was the pending row for V7.M7.EN.1, under which nothing failed any more::
+
+   FAIL  drc          3 of 4 items passed, 3319 s
+           fail pending/rule/V7.M7.EN.1: nothing fails under the pending row dsc:drc:rule/V7.M7.EN.1: remove the row
+
+The row is removed from signoff/pending. The deck has not run on the other 360 windows.
+
 Route
 -----
 

@@ -28,13 +28,13 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | leakage at TT | reported | 186.8 uW of cells (SLVT 165.9) routed, 34.8 uW after the Vt stage; 902.3 uW of macros (estimate) | run 018, before the ECO |
 | clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps; 151.2 to 212.5 ps at FF (mean 192.2), late spread 38.7 ps (extracted, routed) | run 018 |
 | static IR drop | 2% per rail | 0.83% VDD, 0.98% VSS | run 018, before the ECO |
-| DRC | clean | 2 markers of V7.M7.EN.1 at the south ends of two M7 straps, in 90 of 450 windows (run 013's grid passed) | run 018, before the ECO |
+| DRC | clean | no marker in 90 of 450 windows with the ECO stage's strap-end patch on run 018's database before the ECO; 2 markers of V7.M7.EN.1 at M7 strap ends without it | runs 019, 018 |
 | LVS | clean | passed (3 shorts at the old grid's via stacks in run 013) | run 018, before the ECO |
 | slew | Liberty limits | 36 pins at SS and 42 at FF over 0.32 ns, mostly scan enables | run 018, before the ECO |
 | routing | no marker, open or short | router: 0 markers after 6 passes (177 in run 013, 2 in run 015); the ECO route left 369 M2 shorts and did not finish | run 018 |
 | power (workload) | reported | 88.9 mW | run 018, before the ECO |
 
-Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time. It took 38 min 30 s when CI ran the whole place stage.
+Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time, and 25 min 12 s in the project's CI on commit cff6016. It took 38 min 30 s when CI ran the whole place stage.
 
 ## RTL freeze
 
@@ -55,11 +55,11 @@ Closed: the specification and interface, the reference model and its cases, the 
 Open:
 - The ECO stage of run 018 stopped with 369 M2 shorts between the nets that it changed and wires that it treats as fixed. The stage now reroutes the nets at such markers in further rounds, which has not yet run. Until it does, hold at FF (scan links), slew on the `scan_en` tree and the routing check stay in signoff/pending, and the sign-off figures above are those of run 018's detailed route before the ECO, judged with a copy of the configuration pointed at it.
 - `signoff run signoff/dsc_vt.toml` has not run in full. The Vt stage has run on run 018's routed database (SLVT 15.35% to 1.14%, cell leakage at TT 186.8 to 34.8 uW).
-- DRC of run 018's GDS found 2 markers of V7.M7.EN.1 (V7 enclosure by M7) at V7 cuts 0.22 um above the core's south edge, at the ends of two M7 straps. The grid stage has not been changed for them yet. The sign-off routing check had not finished on run 018's GDS at the time of this landing.
+- DRC of run 018's GDS found 2 markers of V7.M7.EN.1 (V7 enclosure by M7) at the south ends of two M7 straps; all 45 VSS M7 straps end 4 nm past their outermost V7 cut. The ECO stage now extends each such end to 11 nm past the cut (flow/strap_ends.tcl), and with that patch applied to the same database DRC passed in the same 90 windows (run 019). The deck has not run on the other 360 windows, and the sign-off routing check has not finished on any GDS of runs 018 to 020.
 - R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
 - Register clock insertion spreads by 62.7 ps at SS on run 018's routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
 - The hand-off Liberty models failed the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps in run 017, because `write_timing_model` leaves out the OCV derates. Each corner now has a late and an early model that carry the block's derates (flow/model_ocv.py, see the integration notes); on a placed-only trial of run 018's clock-tree database the SS check compared 490 figures with a worst difference of 0.00 ps, where the models before the change missed 40 figures by up to 16.2 ps. At the constraints' load the output figures agree by construction, so the check does not test the tables' slope at other loads.
-- CI takes 27 min 24 s on a clean clone, against the 20 that it aims at. Synthesis (about 12 minutes, ABC on one core) sets most of it.
+- CI takes 25 to 27.5 minutes on a clean clone (25 min 12 s on commit cff6016), against the 20 that it aims at. Synthesis (about 12 minutes, ABC on one core) sets most of it.
 
 Known weaknesses:
 - The kept prefix adders cost about 12,500 cells.
