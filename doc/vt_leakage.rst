@@ -69,6 +69,21 @@ cells      108,333           108,333           186.8 uW             34.8 uW
 
 After the stage, setup is +12.0 ps at SS (the margin) and +159.8 ps at FF, and hold is +14.5 ps at SS and -11.5 ps at FF, the start database's own miss on a scan link into ``u_out.entries``, which the stage leaves as it is. ``signoff run signoff/dsc_vt.toml`` has not run on this database.
 
+Run 020 is the first database with the ECO stage finished (repair on the extracted wires and every signal net rerouted), and the stage ran on its final database:
+
+=========  ================  ================  ===================  ===================
+Flavour    Cells, final      Cells, Vt stage   Leakage at TT,       Leakage at TT,
+           (run 020)         (run 020)         final (run 020)      Vt stage (run 020)
+=========  ================  ================  ===================  ===================
+SLVT       16,631 (15.18%)   1,137 (1.04%)     165.9 uW             12.2 uW
+LVT        8,493 (7.75%)     8,724 (7.96%)     12.1 uW              11.8 uW
+RVT        84,452 (77.07%)   99,715 (91.00%)   8.9 uW               10.5 uW
+cells      109,576           109,576           186.9 uW             34.4 uW
+macros                                         902.3 uW (estimate)  902.3 uW (estimate)
+=========  ================  ================  ===================  ===================
+
+Cell leakage falls from 186.9 to 34.4 uW, by 82%. Timing with the scan enable free, so that shift hold paths are included: the ECO stage gave the final database setup +7.9 ps at SS and +159.0 ps at FF and hold +37.3 ps at SS and +5.7 ps at FF; after the Vt stage its own timing gives the same setup and SS hold and +9.2 ps of hold at FF. At the start 1 endpoint was under the 12 ps setup margin (the worst one, at SS, which the stage may not make worse) and 115 under the 15 ps hold margin.
+
 Where the limit was met
 -----------------------
 

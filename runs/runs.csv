@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017-vt-stage-trial,2026-12-21,uncommitted,vt,12.0,0.0,-4.2,n/a,pass,14259
 018-full-pass-eco,2026-12-21,b25c4dc,droute,8.5,0.0,-11.5,0,0,14220
 019-eco-rounds,2026-12-21,51d026d,eco,10.9,0.0,-11.5,0,369,n/a
+020-eco-full-reroute,2026-12-21,ccb2acf,final,7.9,0.0,5.7,0,0,14311

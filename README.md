@@ -2,39 +2,39 @@
 
 Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC's NPU. One pass runs a 3x3 depthwise and a 1x1 pointwise layer on signed INT8 data, up to 128 input and 64 output channels, skipping dead channels and skipped pixels. It is one flat block, `dsc` (top module `dsc_top`), in SystemVerilog for ASAP7 at 1.1 GHz (909 ps), with seven SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); integration notes are in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![detailed route of run 018](runs/pictures/routed-018.png)
+![final layout of run 020](runs/pictures/routed-020.png)
 
-The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, and every other check passed or had nothing to judge (24 passed). Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers. In run 018 the detailed route converged to no marker by itself and LVS of its GDS passed. Its ECO stage, which repairs hold and slew on the routed wires, did not finish, so run 018's sign-off figures below come from its detailed route before the ECO (see its record). The block is not signed off.
+The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, and every other check passed or had nothing to judge (24 passed). Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 is the first with the ECO stage finished: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. On run 020's final database, sign-off's slack and electrical groups passed at SS, TT and FF in both modes, and LVS passed; DRC, the routing check, IR drop and the function groups have not yet run on it, so the block is not signed off (see run 020's record).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| setup at SS, func | 909 ps, slack >= 0 | +8.5 ps | run 018, before the ECO (sign-off) |
-| setup at FF, func | slack >= 0 | +155.9 ps | run 018, before the ECO |
-| hold at SS and FF, func | >= 0 | +14.5 ps at SS, -11.5 ps at FF (20 endpoints, scan links), -0.1 ps at TT (1 endpoint) | run 018, before the ECO |
-| shift at 10 ns | setup and hold >= 0 | setup +4,517 ps at SS, +4,697 ps at FF; hold as in func (the same SI links) | run 018, before the ECO |
+| setup at SS, func | 909 ps, slack >= 0 | +7.9 ps | run 020 (sign-off) |
+| setup at FF, func | slack >= 0 | +154.6 ps (+105.4 ps at TT) | run 020 |
+| hold at SS and FF, func | >= 0 | +37.3 ps at SS, +24.4 ps at TT, +5.7 ps at FF | run 020 |
+| shift at 10 ns | setup and hold >= 0 | setup +4,513 ps at SS, +4,696 ps at FF; hold as in func | run 020 |
 | throughput (workload) | >= 90% of the bound | 98.3% | run 013 (bench `case=workload`) |
 | bench, gatesim | every run passes | 12 of 12 on the RTL; 24 of 24 on the synthesized and final netlists | run 013 |
 | coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 013 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 013 |
 | equivalence, RTL match | proved | passed | run 013 |
-| cells | planned about 100,000 | 111,588 synthesized; 108,333 placed, without taps and fill | runs 008, 018 |
-| utilization | 53% at the start | 52.98% at the start, 53.50% routed | runs 008, 018 |
+| cells | planned about 100,000 | 111,588 synthesized; 109,576 placed, without taps and fill | runs 008, 020 |
+| utilization | 53% at the start | 52.98% at the start, 53.72% routed | runs 008, 020 |
 | outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008 |
-| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 018 |
-| reserved M7 tracks | no shape of the block | 0 on the routed database | run 018 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.35% SLVT, 7.84% LVT, 76.82% RVT routed; 1.14% SLVT, 7.96% LVT, 90.90% RVT after the Vt stage on it | run 018, before the ECO |
-| leakage at TT | reported | 186.8 uW of cells (SLVT 165.9) routed, 34.8 uW after the Vt stage; 902.3 uW of macros (estimate) | run 018, before the ECO |
-| clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps; 151.2 to 212.5 ps at FF (mean 192.2), late spread 38.7 ps (extracted, routed) | run 018 |
+| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 020 |
+| reserved M7 tracks | no shape of the block | 0 on the routed database | run 020 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 15.18% SLVT, 7.75% LVT, 77.07% RVT on the final database; 1.04% SLVT, 7.96% LVT, 91.00% RVT after the Vt stage | run 020 |
+| leakage at TT | reported | 186.9 uW of cells (SLVT 165.9) on the final database, 34.4 uW after the Vt stage; 902.3 uW of macros (estimate) | run 020 |
+| clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps (extracted, routed) | run 020 |
 | static IR drop | 2% per rail | 0.83% VDD, 0.98% VSS | run 018, before the ECO |
 | DRC | clean | no marker in 90 of 450 windows with the ECO stage's strap-end patch on run 018's database before the ECO; 2 markers of V7.M7.EN.1 at M7 strap ends without it | runs 019, 018 |
-| LVS | clean | passed (3 shorts at the old grid's via stacks in run 013) | run 018, before the ECO |
-| slew | Liberty limits | 36 pins at SS and 42 at FF over 0.32 ns, mostly scan enables | run 018, before the ECO |
-| routing | no marker, open or short | router: 0 markers after 6 passes (177 in run 013, 2 in run 015); the ECO route left 369 M2 shorts and did not finish | run 018 |
+| LVS | clean | passed | run 020 |
+| slew | Liberty limits | 0 pins over; worst 0.302 ns at FF against 0.32 | run 020 |
+| routing | no marker, open or short | router: 0 markers after 7 passes of the ECO stage's route; the sign-off routing check has not run on it | run 020 |
 | power (workload) | reported | 88.9 mW | run 018, before the ECO |
 
-Layout and sign-off figures come from the run records in [runs/](runs/). Sign-off figures are run 013's, the last full sign-off run, except where another run is named. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time, and 25 min 12 s in the project's CI on commit cff6016. It took 38 min 30 s when CI ran the whole place stage.
+Layout and sign-off figures come from the run records in [runs/](runs/). Each figure names its run; run 013 is the last full sign-off run. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time, and 25 min 12 s in the project's CI on commit cff6016. It took 38 min 30 s when CI ran the whole place stage.
 
 ## RTL freeze
 
@@ -50,16 +50,17 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics (part of `make final`), fill and streaming. The Vt stage `dsc_vt` has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair and extends the VSS M7 strap ends past their V7 cuts (part of `make final`), fill and streaming. The Vt stage `dsc_vt` has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- The ECO stage of run 018 stopped with 369 M2 shorts between the nets that it changed and wires that it treats as fixed. The stage now reroutes the nets at such markers in further rounds, which has not yet run. Until it does, hold at FF (scan links), slew on the `scan_en` tree and the routing check stay in signoff/pending, and the sign-off figures above are those of run 018's detailed route before the ECO, judged with a copy of the configuration pointed at it.
-- `signoff run signoff/dsc_vt.toml` has not run in full. The Vt stage has run on run 018's routed database (SLVT 15.35% to 1.14%, cell leakage at TT 186.8 to 34.8 uW).
-- DRC of run 018's GDS found 2 markers of V7.M7.EN.1 (V7 enclosure by M7) at the south ends of two M7 straps; all 45 VSS M7 straps end 4 nm past their outermost V7 cut. The ECO stage now extends each such end to 11 nm past the cut (flow/strap_ends.tcl), and with that patch applied to the same database DRC passed in the same 90 windows (run 019). The deck has not run on the other 360 windows, and the sign-off routing check has not finished on any GDS of runs 018 to 020.
-- R14 (hold with buses on the reserved tracks) waits for the ECO stage, whose 15 ps hold margin is chosen from run 014's 10 ps loss.
-- Register clock insertion spreads by 62.7 ps at SS on run 018's routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
-- The hand-off Liberty models failed the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps in run 017, because `write_timing_model` leaves out the OCV derates. Each corner now has a late and an early model that carry the block's derates (flow/model_ocv.py, see the integration notes); on a placed-only trial of run 018's clock-tree database the SS check compared 490 figures with a worst difference of 0.00 ps, where the models before the change missed 40 figures by up to 16.2 ps. At the constraints' load the output figures agree by construction, so the check does not test the tables' slope at other loads.
+- Run 020's final database has passed sign-off's slack, electrical and LVS groups and the project's scan shift, reserved-track, utilization and clock reports; the other sign-off groups (function, DRC on the final GDS, the routing check, IR drop, power and the rest) have not run on it, so `make signoff` with `--record` on it is the next step. The router's markers and hold and slew at all three corners, which run 013 missed, are closed on it.
+- The sign-off routing check has not finished on any GDS of runs 018 to 020 (it ran for more than an hour on run 018's GDS at one core).
+- `signoff run signoff/dsc_vt.toml` has not run in full. On run 020's Vt database its frozen group passed all 16 items (see run 020's record for the rest of the groups that ran).
+- R14 (hold with buses on the reserved tracks): see run 020's record.
+- Register clock insertion spreads by 62.7 ps at SS on the routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
+- The hand-off Liberty models failed the port-timing check (scripts/check_port_timing.tcl) by 19 to 38 ps in run 017, because `write_timing_model` leaves out the OCV derates. Each corner now has a late and an early model that carry the block's derates (flow/model_ocv.py, see the integration notes); on a placed-only trial of run 018's clock-tree database the SS check compared 490 figures with a worst difference of 0.00 ps, where the models before the change missed 40 figures by up to 16.2 ps. At the constraints' load the output figures agree by construction, so the check does not test the tables' slope at other loads. The views have not been written from a final database yet.
 - CI takes 25 to 27.5 minutes on a clean clone (25 min 12 s on commit cff6016), against the 20 that it aims at. Synthesis (about 12 minutes, ABC on one core) sets most of it.
+- Release 1.0 waits for both levels' full sign-off runs.
 
 Known weaknesses:
 - The kept prefix adders cost about 12,500 cells.
@@ -76,9 +77,9 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
 | `make final` | the stages after placement: scan stitching, clock tree, global and detailed route, the ECO stage, fill, GDS and the routed picture |
 | `make signoff` | rebuilds the design to GDS and through the Vt stage, runs `signoff run` on `signoff/dsc.toml` and `signoff/dsc_vt.toml` in full and the project's own checks (scan shift through every chain, four-state reset, utilization, clock insertion and skew, reserved M7 tracks, R14's bus-loaded timing, Vt mix, leakage at TT); fails when any of them fails |
-| `make views` | hand-off views of the Vt stage's database in build/views: GDS, LEF with the reserved M7 tracks open, Liberty and SPEF at SS and FF, scan netlist, the SDC of each mode, and the bus-loaded SPEF and Liberty |
+| `make views` | hand-off views of the Vt stage's database in build/views: GDS, LEF with the reserved M7 tracks open, Liberty (a late and an early model) and SPEF at SS and FF, scan netlist, the SDC of each mode, and the bus-loaded SPEF and Liberty |
 | `make port-timing` | the hand-off models' port timing against the block's own at SS and FF |
-| `make eco` | the ECO stage on the detailed route: repair on extracted parasitics and reroute of the changed nets |
+| `make eco` | the ECO stage on the detailed route: repair on extracted parasitics, then every signal net rerouted from its guides |
 | `make vt` | the Vt stage on the final database |
 | `make cases` | writes tests/cases from model/gen_cases.py |
 
