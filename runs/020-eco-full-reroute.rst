@@ -33,6 +33,17 @@ The stage's own timing after repair: the repair aimed at 15 ps of hold margin an
 Own checks on the final database
 --------------------------------
 
+R14's check (scripts/reserved_track_timing.sh, 15 min at four threads) failed on setup at SS in the split case and met hold in every case::
+
+   corner case           setup      delta          tns      delta       hold      delta
+   ss     no buses         4.7                     0.0                  37.9
+   ss     split           -5.1       -9.8        -20.8      -20.8       34.1       -3.8
+   ff     no buses       154.3                     0.0                   5.7
+   ff     split          150.9       -3.4          0.0        0.0        3.4       -2.3
+   reserved_track_timing: FAILED, negative slack for setup at ss in the split case
+
+The failing path is the design's worst setup path (``group_stage[0][27]`` into ``u_requant.units[0].scale[10]``, through ``place12355``, which drives 66 fF); 1,264 buses couple 575.5 fF onto 2,513 of the block's nets. The ECO stage's 12 ps setup margin was chosen from run 014's 9 ps loss, but the reroute of every net after repair left this path at +4.7 ps on the script's extraction (+7.9 ps at sign-off), under the margin.
+
 ====================================  ============================================================
 Check                                 Result
 ====================================  ============================================================
@@ -68,7 +79,12 @@ FF          +154.6 ps        +5.7 ps          +4,695.6 ps      0 over, 0.302
 
 Hold in shift mode equals hold in func at each corner (the same paths). The worst setup path at SS runs from the group stage into ``u_requant.units[0].scale[10]``; the worst hold at FF is the SRAM's write-data input named above. No load is over its limit (worst 10.3 of 23.04 fF).
 
-- DRC, the routing check, IR drop, power and the function groups: not run on this database in this run.
+- DRC (``--only drc -j 4``, 28 min): passed, 3 of 3 items, in 90 of the die's 450 windows. The V7.M7.EN.1 markers at the M7 strap ends are gone (the row was already removed after run 019's trial)::
+
+   PASS  drc          3 of 3 items passed, 1653 s
+           note: the deck ran on 90 of the die's 450 windows; --seed draws others
+
+- The routing check, IR drop, power and the function groups: not run to an end on this database in this run.
 
 ``dsc_vt`` on the Vt stage's database (``7_vt.odb``), ``--only slack,electrical,frozen,lvs -j 6`` (11 min): every item passed, and the failures were again only the pending rows for hold, slew and LVS, which are removed::
 
