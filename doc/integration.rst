@@ -93,7 +93,7 @@ The stream buses take every eighth M4 track, so the top level has seven free tra
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the routed block of run 018 (before its ECO stage) the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted. The models of the final database give the figures to balance against.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 020 the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted; the Vt stage keeps every clock network cell, so these stand for its database too. The models of the final database give the figures to balance against.
 
 ``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
 
