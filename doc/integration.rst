@@ -130,7 +130,7 @@ The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 88.9 mW on run 018's routed database (before its ECO stage), and the block's own drop was 0.83% on VDD and 0.98% on VSS, which leaves about 1.0% of the 2% to the levels above.
+The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 88.9 mW on run 018's routed database (before its ECO stage), and the block's own drop was 0.83% on VDD and 0.98% on VSS there, and 0.83% and 0.99% on run 020's final database, which leaves about 1.0% of the 2% to the levels above.
 
 Test
 ----
