@@ -85,7 +85,8 @@ Hold in shift mode equals hold in func at each corner (the same paths). The wors
            note: the deck ran on 90 of the die's 450 windows; --seed draws others
 
 - IR drop (``--only ir -j 4``, 16 min): passed, 0.832% on VDD (5.82 mV) and 0.987% on VSS (6.91 mV) against 2%, static with the supplies on the M9 pin shapes.
-- The routing check, power and the function groups: not run to an end on this database in this run (the routing check was started and stopped with the session).
+- Routing (``--only routing -j 6``, 17 min): passed, 0 opens of 110,487 signal nets, 0 shorts, 0 rule violations, no net above M7; the pending row, under which nothing failed, is removed.
+- Power and the function groups: not run on this database in this run.
 
 ``dsc_vt`` on the Vt stage's database (``7_vt.odb``), ``--only slack,electrical,frozen,lvs -j 6`` (11 min): every item passed, and the failures were again only the pending rows for hold, slew and LVS, which are removed::
 

@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![final layout of run 020](runs/pictures/routed-020.png)
 
-The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, and every other check passed or had nothing to judge (24 passed). Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 is the first with the ECO stage finished: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. On run 020's final database, sign-off's slack and electrical groups passed at SS, TT and FF in both modes, and LVS, DRC and IR drop passed; the routing check and the function groups have not yet run on it, so the block is not signed off (see run 020's record).
+The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing, and every other check passed or had nothing to judge (24 passed). Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 is the first with the ECO stage finished: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. On run 020's final database, sign-off's slack and electrical groups passed at SS, TT and FF in both modes, and LVS, DRC, IR drop and the routing check passed; the function groups and a full recorded run have not yet run on it, R14's check misses setup by 5.1 ps, so the block is not signed off (see run 020's record).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | DRC | clean | passed, 90 of 450 windows (every rule; 2 markers of V7.M7.EN.1 at M7 strap ends in run 018 before the strap-end patch) | run 020 |
 | LVS | clean | passed | run 020 |
 | slew | Liberty limits | 0 pins over; worst 0.302 ns at FF against 0.32 | run 020 |
-| routing | no marker, open or short | router: 0 markers after 7 passes of the ECO stage's route; the sign-off routing check has not run on it | run 020 |
+| routing | no marker, open or short | passed: 0 opens of 110,487 signal nets, 0 shorts, 0 rule violations; router 0 markers after 7 passes of the ECO stage's route | run 020 |
 | power (workload) | reported | 88.9 mW | run 018, before the ECO |
 
 Layout and sign-off figures come from the run records in [runs/](runs/). Each figure names its run; run 013 is the last full sign-off run. CI took 27 min 24 s on a clean clone of commit b25c4dc at six cores (flow through global placement, flow beside the sign-off runs), on a machine that was running another flow at the same time, and 25 min 12 s in the project's CI on commit cff6016. It took 38 min 30 s when CI ran the whole place stage.
@@ -53,8 +53,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair and extends the VSS M7 strap ends past their V7 cuts (part of `make final`), fill and streaming. The Vt stage `dsc_vt` has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Run 020's final database has passed sign-off's slack, electrical and LVS groups and the project's scan shift, reserved-track, utilization and clock reports; DRC of its GDS passed in 90 of 450 windows and IR drop passed (0.83% and 0.99%); the other sign-off groups (function, the routing check, power and the rest) have not run on it, so `make signoff` with `--record` on it is the next step. The router's markers and hold and slew at all three corners, which run 013 missed, are closed on it.
-- The sign-off routing check has not finished on any GDS of runs 018 to 020 (it ran for more than an hour on run 018's GDS at one core).
+- Run 020's final database has passed sign-off's slack, electrical and LVS groups and the project's scan shift, reserved-track, utilization and clock reports; DRC of its GDS passed in 90 of 450 windows IR drop (0.83% and 0.99%) and the routing check passed; the other sign-off groups (function, power and the rest) have not run on it, so `make signoff` with `--record` on it is the next step. The router's markers and hold and slew at all three corners, which run 013 missed, are closed on it.
 - `signoff run signoff/dsc_vt.toml` has not run in full. On run 020's Vt database its frozen group passed all 16 items (see run 020's record for the rest of the groups that ran).
 - R14 (timing with buses on every reserved M7 track, scripts/reserved_track_timing.sh) fails on run 020's final database: hold is met in every case (worst +3.4 ps at FF with buses switching against late and with early paths), but setup at SS misses by 5.1 ps (TNS -20.8 ps) in that split case, on the design's worst path (the group stage into the requantizer's scale registers through a 66 fF net), which loses 9.8 ps to the buses. The ECO stage's repair kept a 12 ps setup margin on run 018's wires, and the reroute of every net took it to +4.7 ps on this script's extraction (+7.9 ps at sign-off).
 - Register clock insertion spreads by 62.7 ps at SS on the routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
