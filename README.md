@@ -53,7 +53,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair and extends the VSS M7 strap ends past their V7 cuts (part of `make final`), fill and streaming. The Vt stage `dsc_vt` has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Run 020's final database has passed sign-off's slack, electrical and LVS groups and the project's scan shift, reserved-track, utilization and clock reports; DRC of its GDS passed in 90 of 450 windows IR drop (0.83% and 0.99%) and the routing check passed; the other sign-off groups (function, power and the rest) have not run on it, so `make signoff` with `--record` on it is the next step. The router's markers and hold and slew at all three corners, which run 013 missed, are closed on it.
+- Run 020's final database has passed sign-off's slack, electrical and LVS groups and the project's scan shift, M7 reservation, utilization and clock reports (R14's bus-loaded timing fails, below); DRC of its GDS passed in 90 of 450 windows, and IR drop (0.83% and 0.99%) and the routing check passed; the other sign-off groups (function, power and the rest) have not run on it, so `make signoff` with `--record` on it is the next step. The router's markers and hold and slew at all three corners, which run 013 missed, are closed on it.
 - `signoff run signoff/dsc_vt.toml` has not run in full. On run 020's Vt database its frozen group passed all 16 items (see run 020's record for the rest of the groups that ran).
 - R14 (timing with buses on every reserved M7 track, scripts/reserved_track_timing.sh) fails on run 020's final database: hold is met in every case (worst +3.4 ps at FF with buses switching against late and with early paths), but setup at SS misses by 5.1 ps (TNS -20.8 ps) in that split case, on the design's worst path (the group stage into the requantizer's scale registers through a 66 fF net), which loses 9.8 ps to the buses. The ECO stage's repair kept a 12 ps setup margin on run 018's wires, and the reroute of every net took it to +4.7 ps on this script's extraction (+7.9 ps at sign-off).
 - Register clock insertion spreads by 62.7 ps at SS on the routed wires (late arrivals), against the aim of about 60 ps, and by 101.9 ps on the clock-tree stage's estimate. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
