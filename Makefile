@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place stitch cts groute route eco final flow-ci check-floorplan
+.PHONY: synth floorplan scan pdn place stitch cts groute route eco bus-repair final flow-ci check-floorplan
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
@@ -71,8 +71,15 @@ eco: route
 	$(call stage,5_3_eco,flow/eco.tcl flow/strap_ends.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
-final: eco
-	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
+# setup repair for the buses on the reserved M7 tracks, by Vt swaps that move no wire
+BUS_TIMING := flow/flavours.tcl flow/bus_timing.tcl flow/reserved_buses.tcl scripts/reserved_track_timing.tcl
+
+bus-repair: eco
+	$(call stage,5_4_bus_repair,flow/bus_repair.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
+	  $(OPENROAD) flow/bus_repair.tcl)
+
+final: bus-repair
+	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_4_bus_repair.odb,\
 	  $(OPENROAD) flow/final.tcl && flow/stream.sh && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_final.tcl)
 
 # hand-off views
@@ -172,7 +179,7 @@ VT_ODB := $(FLOW_DIR)/7_vt.odb
 .PHONY: vt signoff-vt vt-reports port-timing
 
 vt: final
-	$(call stage,7_vt,flow/vt.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb,\
+	$(call stage,7_vt,flow/vt.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb,\
 	  $(OPENROAD) flow/vt.tcl)
 
 signoff-vt: vt
@@ -182,7 +189,7 @@ vt-reports: vt
 	ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/check_m7_reserved.tcl
 	ODB=$(VT_ODB) SLVT_MAX_PCT=28 RVT_MIN_PCT=30 $(OWN_OPENROAD) scripts/report_vt.tcl
 	ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/report_leakage.tcl
-	ODB=$(VT_ODB) NUM_CORES=4 scripts/reserved_track_timing.sh
+	ODB=$(VT_ODB) R14_DIR=build/reserved_tracks_vt NUM_CORES=4 scripts/reserved_track_timing.sh
 
 # the hand-off models against the block's own port timing
 port-timing: views

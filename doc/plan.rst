@@ -332,7 +332,8 @@ Stage           Database                Work
 4_cts           ``4_cts.odb``           clock tree, setup repair at SS, hold repair at SS and FF
 5_1_groute      ``5_1_groute.odb``      global route, repair on routed estimates
 5_2_droute      ``5_2_droute.odb``      detailed route
-5_3_eco         ``5_3_eco.odb``         repair on extracted parasitics, changed nets routed again
+5_3_eco         ``5_3_eco.odb``         repair on extracted parasitics, every signal net routed again
+5_4_bus_repair  ``5_4_bus_repair.odb``  setup repair by Vt swaps for buses on the reserved M7 tracks
 6_final         ``6_final.odb``         fill cells, DEF, netlist and GDS
 ==============  ======================  ===============================================================
 
@@ -351,7 +352,7 @@ The flow leaves ``scan_en`` free, so that hold repair also covers the shift path
 Routing and closure
 ~~~~~~~~~~~~~~~~~~~
 
-Global routing uses a capacity adjustment of 0.25 on M2 to M7, and timing is repaired again on its parasitics before detailed routing. After detailed routing the 5_3_eco stage extracts the wires, repairs the remaining setup and hold misses with only new and resized cells free to move, removes the wires of every net on a changed cell and routes them again. The final stage adds fill cells (no decap, since decap cells placed after routing can break M1 spacing) and streams the GDS from the DEF with the kit's cell layouts. The fakeram macros have no layout, so their cells in the GDS are empty.
+Global routing uses a capacity adjustment of 0.25 on M2 to M7, and timing is repaired again on its parasitics before detailed routing. After detailed routing the 5_3_eco stage extracts the wires, repairs the remaining setup and hold misses with only new and resized cells free to move, removes the wires of every signal net and routes them again from the global route's guides. The 5_4_bus_repair stage then times the routed database with a bus on every reserved M7 track in the split switching case of R14 (see the reserved-track section) at SS and FF, and moves each cell on a worst path under 8 ps of setup slack to its SLVT twin, which has the same footprint, so that no wire moves; swaps that bring a hold, slew or load miss are undone. The final stage adds fill cells (no decap, since decap cells placed after routing can break M1 spacing) and streams the GDS from the DEF with the kit's cell layouts. The fakeram macros have no layout, so their cells in the GDS are empty.
 
 Own checks
 ~~~~~~~~~~

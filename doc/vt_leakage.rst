@@ -8,17 +8,19 @@ The Vt stage
 
 ``flow/vt.tcl`` reads the final database of the ``dsc`` flow (``6_final.odb``) and writes ``7_vt.odb`` with its DEF, netlist, parasitics and GDS. The three flavours of every ASAP7 cell have the same size, site, pin shapes and obstructions and differ only in their implant layers. The stage checks this on all 212 cells of the kit before it changes any, so a swap moves no wire and the routing is kept as it is. Fill cells then take the flavour of the cell on their left, as the fill step placed them, so that no narrow implant island is left between two changed cells.
 
-Timing is taken in one session with the SS and FF corners, on parasitics extracted from the routed wires and read for each corner. The functional constraints are read with ``scan_en`` left free, so that the shift paths' hold checks stand beside the functional paths, and no path starts at ``scan_en``, which is constant in both modes. A swap must keep these margins:
+Timing is taken in one session with the SS and FF corners, with a bus on every reserved M7 track, in the split case of the design review's R14: the routed wires are extracted with and without the buses by the steps of R14's own check (``scripts/reserved_track_timing.tcl``), the constraints are read with the parasitics without buses, and then each corner reads the coupling to the buses counted 0 times for early paths (buses switching with the victim) and twice for late ones (against it). That case is the worst of R14's for setup and for hold, and never better than sign-off's timing without buses, so a swap that keeps its margins keeps both R14's check and sign-off's slack. The functional constraints are read with ``scan_en`` left free, so that the shift paths' hold checks stand beside the functional paths, and no path starts at ``scan_en``, which is constant in both modes. The buses leave the database before it is written. A swap must keep these margins:
 
 ==============  ==========  ==========================================================
 Check           Margin      Held at
 ==============  ==========  ==========================================================
-setup           12 ps       SS and FF
-hold            15 ps       SS and FF
+setup           8 ps        SS and FF, split case
+hold            15 ps       SS and FF, split case
 slew and load   Liberty     every pin that was within its limit before the stage
 ==============  ==========  ==========================================================
 
-The hold margin covers the top level's buses on the reserved M7 tracks, which cost about 10 ps of hold at SS when they switch against the block's nets beside them (the design review's R14). An endpoint that was already under a margin before the stage must not lose more than 0.1 ps.
+The setup margin is that of the setup repair for the buses in the ``dsc`` flow (stage 5_4_bus_repair), which reads the same extraction. The hold margin leaves room for the 4 to 6 ps by which hold inside a block can read worse in the top level's flat timing. An endpoint that was already under a margin before the stage must not lose more than 0.1 ps.
+
+Runs 017 and 020 below timed the stage without buses, with a 12 ps setup margin; the stage has timed the split case since run 021.
 
 The clock network, from ``clk`` through the tree's buffers and the clock gates to the register clock pins, keeps its cells, so insertion and skew are those of the closed database. Every other cell may change. The stage first moves SLVT cells to LVT, because in the closed database an SLVT cell leaks on average about 7 times as much as an LVT cell and 95 times as much as an RVT cell, and then moves LVT cells to RVT. Data-path cells go before registers in each of the two steps. The registers of the closed database (11,138 scan flops) and its 20 clock gates are all RVT already, so in practice only data-path cells change.
 

@@ -151,3 +151,27 @@ proc check_annotation {spef} {
     stage_fail "$spef leaves [llength $missing] loaded drivers and $partial partly without parasitics, for example [lindex $missing 0]"
   }
 }
+
+# cut resistance
+# the extractor reads it from the technology, where the kit's LEF leaves it at zero, so the cut layers
+# take the platform's via values, as at sign-off
+proc set_cut_resistance {} {
+  global platform
+  set in [open $platform/setRC.tcl]
+  set text [read $in]
+  close $in
+  set tech [ord::get_db_tech]
+  set cuts {}
+  foreach {-> layer kohms} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      stage_fail "$platform/setRC.tcl names the cut layer $layer, which the technology lacks"
+    }
+    $cut setResistance [expr {$kohms * 1000.0}]
+    lappend cuts $layer
+  }
+  if {![llength $cuts]} {
+    stage_fail "no via resistance in $platform/setRC.tcl"
+  }
+  return $cuts
+}

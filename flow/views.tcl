@@ -53,30 +53,6 @@ proc tree_built {block} {
   return 1
 }
 
-# cut resistance
-# the extractor reads it from the technology, where the kit's LEF leaves it at zero, so the cut layers
-# take the platform's via values, as at sign-off
-proc set_cut_resistance {} {
-  global platform
-  set in [open $platform/setRC.tcl]
-  set text [read $in]
-  close $in
-  set tech [ord::get_db_tech]
-  set cuts {}
-  foreach {-> layer kohms} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
-    set cut [$tech findLayer $layer]
-    if {$cut eq "NULL"} {
-      stage_fail "views: $platform/setRC.tcl names the cut layer $layer, which the technology lacks"
-    }
-    $cut setResistance [expr {$kohms * 1000.0}]
-    lappend cuts $layer
-  }
-  if {![llength $cuts]} {
-    stage_fail "views: no via resistance in $platform/setRC.tcl"
-  }
-  return $cuts
-}
-
 proc write_spef_checked {spef} {
   file delete $spef
   write_spef $spef

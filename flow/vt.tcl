@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/flavours.tcl
+source flow/bus_timing.tcl
 
 read_db $flow_dir/6_final.odb
 set block [ord::get_db_block]
@@ -6,94 +8,20 @@ set block [ord::get_db_block]
 # flavour twins
 # A cell changes only to a twin of the same size, site, pin shapes and routing-layer obstructions, so that
 # no wire or via has to move. The kit's three flavours differ in their implant layers alone.
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] in {ROUTING CUT}} {
-      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
-set twins {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(.+_ASAP7_75t)_(SL|L|R)$} [$master getName] -> base flavour]} {
-      dict set twins $base $flavour $master
-    }
-  }
-}
-set checked 0
-dict for {base masters} $twins {
-  if {[dict size $masters] != 3} {
-    stage_fail "$base is not in all three flavours"
-  }
-  set shapes [footprint [dict get $masters R]]
-  foreach flavour {L SL} {
-    if {[footprint [dict get $masters $flavour]] ne $shapes} {
-      stage_fail "${base}_$flavour differs from ${base}_R in size, site or pin shapes"
-    }
-  }
-  incr checked
-}
+set checked [flavour_twins]
 puts "vt: $checked cells alike in size, site, pins and obstructions in R, L and SL"
 
-# timing on the routed wires
-# scan_en is left free so that one session holds the functional and the shift paths. It is constant in
-# both modes, so no path starts at it.
+# timing on the routed wires, with a bus on every reserved M7 track
+# in the split case at both corners (flow/bus_timing.tcl), so that the swaps keep R14's check as well as
+# sign-off's timing. The buses leave the database before it is written.
+extract_with_buses $flow_dir/6_final.odb $flow_dir/work/7_vt
+set buses [add_reserved_buses $block $flow_dir/6_final.odb]
 read_corner_libs
-set ::clock_tree_built 1
-read_constraints $func_sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-# extraction runs in a session of its own (flow/extract.tcl), since it drops the router's patches from the
-# database it reads. Each corner reads the SPEF, because extract_parasitics in a session of two corners
-# left the clock insertion short (setup 46 ps better and hold 62 ps worse than sign-off's).
-file delete $flow_dir/7_vt.spef
-if {[catch {exec env EXTRACT_ODB=$flow_dir/6_final.odb EXTRACT_SPEF=$flow_dir/7_vt.spef openroad -no_init -exit -threads 1 flow/extract.tcl >@ stdout 2>@ stderr}]
-    || ![file exists $flow_dir/7_vt.spef] || [file size $flow_dir/7_vt.spef] == 0} {
-  stage_fail "no parasitics extracted from $flow_dir/6_final.odb"
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_vt.spef
-}
+load_split_case $flow_dir/work/7_vt
 
 # cells that may change
-# the clock network, from the clk port through buffers, inverters and gates to the register clock pins,
-# keeps its cells. Taps, fill and decap are left as they are.
-set clock_cells {}
-set seen {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]]} continue
-      dict set clock_cells [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set nets $next
-}
-
+# the clock network keeps its cells. Taps, fill and decap are left as they are.
+set clock_cells [clock_network_cells $block]
 set cells {}
 set flavour_count {SL 0 L 0 R 0}
 foreach inst [get_cells *] {
@@ -113,60 +41,19 @@ set counts_before $flavour_count
 puts "vt: [dict size $clock_cells] clock network cells kept, [dict size $cells] cells free to change"
 puts "vt: before, SLVT [dict get $flavour_count SL], LVT [dict get $flavour_count L], RVT [dict get $flavour_count R]"
 
-# closure margins
-# The hold margin covers the top level's buses on the reserved M7 tracks, which took about 10 ps of hold
-# at SS with buses switching against the victims. An endpoint already under a margin may lose 0.1 ps at most.
-set setup_margin 12
+# margins in the split case, as in the setup repair for the buses (flow/bus_repair.tcl)
+# An endpoint already under a margin may lose 0.1 ps at most.
+set setup_margin 8
 set hold_margin 15
 
-# endpoints under a margin, as {slack, pins of the worst path}
-# path ends live only until the next search, so nothing else is kept of them
-proc ends_under {delay margin} {
-  set found {}
-  foreach end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    dict set found [get_full_name [$end pin]] [list [sta::time_sta_ui [$end slack]] [[$end path] pins]]
-  }
-  return $found
-}
-
-proc electrical_misses {} {
-  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-      dict set pins $pin 1
-    }
-  }
-  return $pins
-}
-
 # start
-# the cells' pin slacks below must read in the same unit as the paths'
-set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-set worst_slack [sta::time_sta_ui [$worst slack]]
-set worst_pin [$worst pin]
-if {abs([get_property $worst_pin slack_max] - $worst_slack) > 0.5} {
-  stage_fail "pin slack is not in ps"
-}
+check_slack_units
 set start_setup [ends_under max $setup_margin]
 set start_hold [ends_under min $hold_margin]
 set start_electrical [electrical_misses]
 puts "vt: at the start, [dict size $start_setup] endpoints under the setup margin, [dict size $start_hold] under the hold margin, [dict size $start_electrical] slew or capacitance misses"
 tee -quiet -file $report_dir/7_vt_start_slack.rpt {report_worst_slack -max -digits 1}
 tee -quiet -append -file $report_dir/7_vt_start_slack.rpt {report_worst_slack -min -digits 1}
-
-# worst setup and hold slack through a cell, over both corners, in ps
-proc cell_slack {inst} {
-  set setup 1e9
-  set hold 1e9
-  foreach pin [get_pins -of_objects $inst] {
-    set value [get_property $pin slack_max]
-    if {[string is double -strict $value] && $value < $setup} { set setup $value }
-    set value [get_property $pin slack_min]
-    if {[string is double -strict $value] && $value < $hold} { set hold $value }
-  }
-  return [list $setup $hold]
-}
 
 proc set_flavour {name flavour} {
   global cells twins
@@ -387,7 +274,8 @@ foreach inst [$block getInsts] {
   dict incr flavour_count $flavour
 }
 set out [open $report_dir/7_vt_swaps.rpt w]
-puts $out "Vt stage on $flow_dir/6_final.odb: setup margin $setup_margin ps, hold margin $hold_margin ps, both corners, scan_en free"
+puts $out "Vt stage on $flow_dir/6_final.odb: setup margin $setup_margin ps, hold margin $hold_margin ps, both corners, scan_en free,"
+puts $out "buses on the reserved M7 tracks in the split case"
 puts $out "$checked cells alike in R, L and SL (size, site, pin shapes, routing-layer obstructions)"
 puts $out "[dict size $clock_cells] clock network cells kept, $fill_changed fill cells changed to the flavour on their left"
 puts $out ""
@@ -476,6 +364,10 @@ close $out
 puts [exec cat $report_dir/7_vt_swaps.rpt $report_dir/7_vt_slack.rpt]
 report_endpoint_summary 50 $report_dir/7_vt_endpoints.rpt
 
+set removed [remove_buses $block]
+if {$removed != [llength $buses]} {
+  stage_fail "$removed bus nets removed of [llength $buses]"
+}
 write_def $flow_dir/7_vt.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/7_vt.v
 write_db $flow_dir/7_vt.odb

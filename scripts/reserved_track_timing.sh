@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # timing of dsc_top with buses on the reserved M7 tracks
-# usage: [ODB=build/flow/6_final.odb] scripts/reserved_track_timing.sh
+# usage: [ODB=build/flow/6_final.odb] [R14_DIR=build/reserved_tracks] scripts/reserved_track_timing.sh
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-logs=build/reserved_tracks/logs
+export R14_DIR=${R14_DIR:-build/reserved_tracks}
+logs=$R14_DIR/logs
 openroad="openroad -no_init -exit -threads ${NUM_CORES:-4}"
 mkdir -p $logs
 

@@ -7,7 +7,7 @@ if {$step ni {plain buses slow fast report}} {
   stage_fail "STEP must be plain, buses, slow, fast or report, not '$step'"
 }
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/6_final.odb"}]
-set out_dir build/reserved_tracks
+set out_dir [expr {[info exists ::env(R14_DIR)] ? $::env(R14_DIR) : "build/reserved_tracks"}]
 file mkdir $out_dir
 set bus_odb $out_dir/[file rootname [file tail $odb]]_buses.odb
 set plain_spef $out_dir/dsc_top_no_buses.spef
@@ -61,6 +61,7 @@ proc open_routed {odb} {
 proc extract {spef} {
   global rc_rules bus_coupling_threshold
   file delete $spef
+  set_cut_resistance
   extract_parasitics -ext_model_file $rc_rules -coupling_threshold $bus_coupling_threshold
   write_spef $spef
   if {![file exists $spef] || [file size $spef] == 0} {
@@ -218,7 +219,8 @@ if {$step in {slow fast}} {
 }
 
 # report
-set report build/reports/reserved_tracks.rpt
+# named after the folder, so that the report of each database keeps its own name
+set report build/reports/[file tail $out_dir].rpt
 file delete $report
 set buses [load_results $out_dir/buses.txt]
 set corners {}

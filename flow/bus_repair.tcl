@@ -1,0 +1,208 @@
+source flow/common.tcl
+source flow/flavours.tcl
+source flow/bus_timing.tcl
+
+# setup repair for the buses on the reserved M7 tracks, by Vt swaps on the routed database
+# The ECO stage repairs on the block's own wires. R14's split case (buses switching with early paths and
+# against late ones) costs up to 10 ps of setup at SS on top of that, and a repair with wider margins would
+# need another full reroute. A cell that changes to its faster twin keeps its footprint, pins and
+# obstructions, so no wire moves: each cell on the worst path of an endpoint under the margin in the split
+# case goes to SLVT, round by round. Swaps that bring a hold or slew miss go back. The Vt stage later moves
+# to higher Vt every cell whose slack in the same case allows it.
+set start_odb $flow_dir/5_3_eco.odb
+set out_odb $flow_dir/5_4_bus_repair.odb
+set work_dir $flow_dir/work/5_4_bus_repair
+file delete $out_odb
+
+# margins in the split case
+# setup: R14's check and the stage's timing read the same extraction. The margin covers what sign-off's
+# extraction and the top level's timing may add. hold: as in the Vt stage; an endpoint already under it may
+# lose 0.1 ps at most.
+set setup_margin 8
+set hold_margin 15
+set max_rounds 8
+
+extract_with_buses $start_odb $work_dir
+read_db $start_odb
+set block [ord::get_db_block]
+set checked [flavour_twins]
+puts "bus_repair: $checked cells alike in size, site, pins and obstructions in R, L and SL"
+set buses [add_reserved_buses $block $start_odb]
+read_corner_libs
+load_split_case $work_dir
+check_slack_units
+set clock_cells [clock_network_cells $block]
+
+# worst setup and hold slack of each corner, in ps
+proc corner_slacks {} {
+  set values {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set end [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
+      dict set values $corner $delay [sta::time_sta_ui [$end slack]]
+    }
+  }
+  return $values
+}
+
+proc flavour_of {db_inst} {
+  if {[regexp {^(.+_ASAP7_75t)_(SL|L|R)$} [[$db_inst getMaster] getName] -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+proc set_flavour {db_inst base flavour} {
+  global twins
+  if {![$db_inst swapMaster [dict get $twins $base $flavour]]} {
+    stage_fail "[$db_inst getName] could not change to ${base}_$flavour"
+  }
+}
+
+set before [corner_slacks]
+set start_setup [ends_under max $setup_margin]
+set start_hold [ends_under min $hold_margin]
+set start_electrical [electrical_misses]
+puts "bus_repair: at the start, [dict size $start_setup] endpoints under the setup margin, [dict size $start_hold] under the hold margin, [dict size $start_electrical] slew or capacitance misses"
+
+# swaps: every cell of a worst path under the setup margin that is not SLVT yet, the clock network aside
+set swapped {}
+set log {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set under [ends_under max $setup_margin]
+  if {![dict size $under]} break
+  set worst [tcl::mathfunc::min {*}[lmap {pin entry} $under {lindex $entry 0}]]
+  set batch {}
+  dict for {pin entry} $under {
+    foreach path_pin [lindex $entry 1] {
+      if {[$path_pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst [$path_pin instance]]
+      set name [$db_inst getName]
+      if {[dict exists $clock_cells $name] || [dict exists $batch $name]} continue
+      set flavour [flavour_of $db_inst]
+      if {![llength $flavour] || [lindex $flavour 1] eq "SL"} continue
+      dict set batch $name $flavour
+    }
+  }
+  set line [format "round %d: %5d endpoints under %d ps, worst %7.1f ps, %5d cells to SLVT" \
+    $round [dict size $under] $setup_margin $worst [dict size $batch]]
+  puts "bus_repair: $line"
+  lappend log $line
+  if {![dict size $batch]} break
+  dict for {name flavour} $batch {
+    lassign $flavour base from
+    set_flavour [$block findInst $name] $base SL
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name [list $base $from]
+    }
+  }
+}
+
+# hold and slew: the swapped cells on the path of each new hold miss, and beside each new slew or load
+# miss, go back
+proc swapped_on {pins} {
+  global swapped
+  set found {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $swapped $name]} {
+      dict set found $name 1
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} continue
+    foreach other [get_pins -of_objects $net] {
+      set other_name [[sta::sta_to_db_inst [$other instance]] getName]
+      if {[dict exists $swapped $other_name]} {
+        dict set found $other_name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set undone 0
+for {set round 1} {$round <= 5} {incr round} {
+  set back {}
+  set misses 0
+  dict for {pin entry} [ends_under min $hold_margin] {
+    lassign $entry slack pins
+    set floor [expr {[dict exists $start_hold $pin] ? [lindex [dict get $start_hold $pin] 0] - 0.1 : $hold_margin}]
+    if {$slack < $floor} {
+      incr misses
+      lappend back {*}[swapped_on $pins]
+    }
+  }
+  dict for {pin _} [electrical_misses] {
+    if {[dict exists $start_electrical $pin]} continue
+    incr misses
+    if {[string match */* $pin]} {
+      lappend back {*}[swapped_on [get_pins -of_objects [[get_pins $pin] instance]]]
+    } else {
+      lappend back {*}[swapped_on [get_pins -of_objects [get_nets -of_objects [get_ports $pin]]]]
+    }
+  }
+  set back [lsort -unique $back]
+  set line [format "hold and slew round %d: %d new misses, %d swapped cells back" $round $misses [llength $back]]
+  puts "bus_repair: $line"
+  lappend log $line
+  if {!$misses} break
+  if {![llength $back]} {
+    stage_fail "$misses new hold, slew or load misses with no swapped cell on their paths"
+  }
+  foreach name $back {
+    lassign [dict get $swapped $name] base from
+    set_flavour [$block findInst $name] $base $from
+    dict unset swapped $name
+    incr undone
+  }
+}
+if {$misses} {
+  stage_fail "hold, slew or load misses are left after five rounds of undoing swaps"
+}
+
+set after [corner_slacks]
+set left [ends_under max 0]
+set short [ends_under max $setup_margin]
+
+# report
+set out [open $report_dir/5_4_bus_repair.rpt w]
+puts $out "setup repair by Vt swaps for buses on the reserved M7 tracks, on $start_odb"
+puts $out "timing: split case (coupling to the buses 0 times early, twice late), SS and FF, scan_en free"
+puts $out "margins: setup $setup_margin ps, hold $hold_margin ps (an endpoint under it may lose 0.1 ps)"
+puts $out ""
+puts $out [join $log "\n"]
+puts $out ""
+set by_flavour {R 0 L 0}
+dict for {name entry} $swapped {
+  dict incr by_flavour [lindex $entry 1]
+}
+puts $out "[dict size $swapped] cells to SLVT ([dict get $by_flavour R] from RVT, [dict get $by_flavour L] from LVT), $undone swaps undone"
+puts $out ""
+puts $out [format "%-6s %-6s %10s %10s" corner check before after]
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    puts $out [format "%-6s %-6s %10.1f %10.1f" $corner [dict get {max setup min hold} $delay] \
+      [dict get $before $corner $delay] [dict get $after $corner $delay]]
+  }
+}
+puts $out "slack in ps, split case"
+puts $out "[dict size $short] endpoints under the setup margin after the swaps, [dict size $left] with negative slack"
+puts $out ""
+puts $out "cells changed"
+foreach name [lsort [dict keys $swapped]] {
+  lassign [dict get $swapped $name] base from
+  puts $out [format "%-60s %s_%s to SL" $name $base $from]
+}
+close $out
+puts [exec head -[expr {[llength $log] + 13}] $report_dir/5_4_bus_repair.rpt]
+if {[dict size $left]} {
+  puts "WARNING: [dict size $left] endpoints keep negative setup slack in the split case; R14's check judges them"
+}
+
+set removed [remove_buses $block]
+if {$removed != [llength $buses]} {
+  stage_fail "$removed bus nets removed of [llength $buses]"
+}
+write_db $out_odb
+puts "STAGE DONE: 5_4_bus_repair"
