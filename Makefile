@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place stitch cts groute route eco bus-repair final flow-ci check-floorplan
+.PHONY: synth floorplan scan pdn place stitch cts groute route eco vt-repair final flow-ci check-floorplan
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
@@ -71,15 +71,16 @@ eco: route
 	$(call stage,5_3_eco,flow/eco.tcl flow/clock_leaves.tcl flow/strap_ends.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
-# setup repair for the buses on the reserved M7 tracks, by Vt swaps that move no wire
+# repair by Vt swaps that move no wire: clocks of registers on port paths, and setup with buses on the
+# reserved M7 tracks
 BUS_TIMING := flow/flavours.tcl flow/bus_timing.tcl flow/reserved_buses.tcl scripts/reserved_track_timing.tcl
 
-bus-repair: eco
-	$(call stage,5_4_bus_repair,flow/bus_repair.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
-	  $(OPENROAD) flow/bus_repair.tcl)
+vt-repair: eco
+	$(call stage,5_4_vt_repair,flow/vt_repair.tcl flow/port_clocks.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
+	  $(OPENROAD) flow/vt_repair.tcl)
 
-final: bus-repair
-	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_4_bus_repair.odb,\
+final: vt-repair
+	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_4_vt_repair.odb,\
 	  $(OPENROAD) flow/final.tcl && flow/stream.sh && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_final.tcl)
 
 # hand-off views

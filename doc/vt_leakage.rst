@@ -18,7 +18,7 @@ hold            15 ps       SS and FF, split case
 slew and load   Liberty     every pin that was within its limit before the stage
 ==============  ==========  ==========================================================
 
-The setup margin is that of the setup repair for the buses in the ``dsc`` flow (stage 5_4_bus_repair), which reads the same extraction. The hold margin leaves room for the 4 to 6 ps by which hold inside a block can read worse in the top level's flat timing. An endpoint that was already under a margin before the stage must not lose more than 0.1 ps.
+The setup margin is that of the setup repair for the buses in the ``dsc`` flow (stage 5_4_vt_repair), which reads the same extraction. The hold margin leaves room for the 4 to 6 ps by which hold inside a block can read worse in the top level's flat timing. An endpoint that was already under a margin before the stage must not lose more than 0.1 ps.
 
 Runs 017 and 020 below timed the stage without buses, with a 12 ps setup margin; the stage has timed the split case since run 021.
 

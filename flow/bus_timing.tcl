@@ -1,4 +1,4 @@
-# timing with a bus on every reserved M7 track, for the Vt-swap stages (flow/bus_repair.tcl, flow/vt.tcl)
+# timing with a bus on every reserved M7 track, for the Vt-swap stages (flow/vt_repair.tcl, flow/vt.tcl)
 # The design review's R14 asks for setup and hold met with buses on every reserved track, switching in any
 # direction. The worst of its cases for both checks is the split one: coupling to the buses counted 0 times
 # on early paths (switching with the victim) and twice on late ones (against it). The stages time that case

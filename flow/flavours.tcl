@@ -1,5 +1,5 @@
 # Vt flavours: twins, the clock network and slack queries, shared by the Vt-swap stages
-# (flow/bus_repair.tcl, flow/vt.tcl)
+# (flow/vt_repair.tcl, flow/vt.tcl)
 
 # flavour twins
 # A cell changes only to a twin of the same size, site, pin shapes and routing-layer obstructions, so that

@@ -41,7 +41,7 @@ set counts_before $flavour_count
 puts "vt: [dict size $clock_cells] clock network cells kept, [dict size $cells] cells free to change"
 puts "vt: before, SLVT [dict get $flavour_count SL], LVT [dict get $flavour_count L], RVT [dict get $flavour_count R]"
 
-# margins in the split case, as in the setup repair for the buses (flow/bus_repair.tcl)
+# margins in the split case, as in the Vt repair stage (flow/vt_repair.tcl)
 # An endpoint already under a margin may lose 0.1 ps at most.
 set setup_margin 8
 set hold_margin 15

@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018-full-pass-eco,2026-12-21,b25c4dc,droute,8.5,0.0,-11.5,0,0,14220
 019-eco-rounds,2026-12-21,51d026d,eco,10.9,0.0,-11.5,0,369,n/a
 020-eco-full-reroute,2026-12-21,ccb2acf,final,7.9,0.0,5.7,0,0,14311
+021-bus-setup-vt-repair,2026-12-21,1ac5547,final,21.4,0.0,5.7,0,0,14311

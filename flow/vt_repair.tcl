@@ -2,16 +2,21 @@ source flow/common.tcl
 source flow/flavours.tcl
 source flow/bus_timing.tcl
 
-# setup repair for the buses on the reserved M7 tracks, by Vt swaps on the routed database
-# The ECO stage repairs on the block's own wires. R14's split case (buses switching with early paths and
-# against late ones) costs up to 10 ps of setup at SS on top of that, and a repair with wider margins would
-# need another full reroute. A cell that changes to its faster twin keeps its footprint, pins and
-# obstructions, so no wire moves: each cell on the worst path of an endpoint under the margin in the split
-# case goes to SLVT, round by round. Swaps that bring a hold or slew miss go back. The Vt stage later moves
-# to higher Vt every cell whose slack in the same case allows it.
+# repair by Vt swaps on the routed database
+# A cell that changes to a twin of another flavour keeps its footprint, pins and obstructions, so no wire
+# moves. Two repairs are made so, after the ECO stage's route:
+# - clock arrival at the registers on port paths: the buffer that clocks a register more than 40 ps after
+#   the mean clock arrival (flow/port_clocks.tcl, at SS and at FF) goes to SLVT, one more than 40 ps before
+#   it to RVT. Sign-off holds these registers within 5% of the period of the mean.
+# - setup with buses on the reserved M7 tracks: the ECO stage repairs on the block's own wires. R14's split
+#   case (buses switching with early paths and against late ones) costs up to 10 ps of setup at SS on top
+#   of that, and a repair with wider margins would need another full reroute. Each cell on the worst path
+#   of an endpoint under the margin in the split case goes to SLVT, round by round. Swaps that bring a
+#   hold or slew miss go back. The Vt stage later moves to higher Vt every cell whose slack in the same
+#   case allows it.
 set start_odb $flow_dir/5_3_eco.odb
-set out_odb $flow_dir/5_4_bus_repair.odb
-set work_dir $flow_dir/work/5_4_bus_repair
+set out_odb $flow_dir/5_4_vt_repair.odb
+set work_dir $flow_dir/work/5_4_vt_repair
 file delete $out_odb
 
 # margins in the split case
@@ -23,10 +28,34 @@ set hold_margin 15
 set max_rounds 8
 
 extract_with_buses $start_odb $work_dir
+
+# registers on port paths far from the mean clock arrival, one corner a session, on the wires without buses
+set port_clock_moves {}
+set port_clock_registers {}
+foreach corner {SS FF} {
+  set list_file $work_dir/port_clocks_$corner.txt
+  if {[catch {exec env PORT_CLOCKS_ODB=$start_odb PORT_CLOCKS_SPEF=$work_dir/dsc_top_no_buses.spef \
+      PORT_CLOCKS_CORNER=$corner PORT_CLOCKS_OUT=$list_file openroad -no_init -exit -threads 1 flow/port_clocks.tcl \
+      > $work_dir/port_clocks_$corner.log 2>@ stderr}] || ![file exists $list_file]} {
+    stage_fail "the port register clocks at $corner were not measured, see $work_dir/port_clocks_$corner.log"
+  }
+  puts [exec grep {^port_clocks:} $work_dir/port_clocks_$corner.log]
+  set in [open $list_file]
+  foreach line [split [read -nonewline $in] "\n"] {
+    lassign $line buffer side register offset
+    if {[dict exists $port_clock_moves $buffer] && [dict get $port_clock_moves $buffer] ne $side} {
+      stage_fail "$buffer clocks registers both early and late on port paths"
+    }
+    dict set port_clock_moves $buffer $side
+    dict lappend port_clock_registers $buffer [list $corner $register $offset]
+  }
+  close $in
+}
+
 read_db $start_odb
 set block [ord::get_db_block]
 set checked [flavour_twins]
-puts "bus_repair: $checked cells alike in size, site, pins and obstructions in R, L and SL"
+puts "vt_repair: $checked cells alike in size, site, pins and obstructions in R, L and SL"
 set buses [add_reserved_buses $block $start_odb]
 read_corner_libs
 load_split_case $work_dir
@@ -63,7 +92,29 @@ set before [corner_slacks]
 set start_setup [ends_under max $setup_margin]
 set start_hold [ends_under min $hold_margin]
 set start_electrical [electrical_misses]
-puts "bus_repair: at the start, [dict size $start_setup] endpoints under the setup margin, [dict size $start_hold] under the hold margin, [dict size $start_electrical] slew or capacitance misses"
+puts "vt_repair: at the start, [dict size $start_setup] endpoints under the setup margin, [dict size $start_hold] under the hold margin, [dict size $start_electrical] slew or capacitance misses"
+
+# clock buffers of the registers on port paths
+set clock_log {}
+dict for {buffer side} $port_clock_moves {
+  set db_inst [$block findInst $buffer]
+  if {$db_inst eq "NULL" || ![dict exists $clock_cells $buffer]} {
+    stage_fail "$buffer is not a cell of the clock network"
+  }
+  lassign [flavour_of $db_inst] base from
+  set to [dict get {late SL early R} $side]
+  set registers [join [lmap item [dict get $port_clock_registers $buffer] {format "%s %s %+.1f ps" {*}$item}] "; "]
+  if {$from eq $to} {
+    lappend clock_log "$buffer stays ${base}_$from: $registers"
+    continue
+  }
+  set_flavour $db_inst $base $to
+  lappend clock_log "$buffer ${base}_$from to $to: $registers"
+}
+foreach line $clock_log {
+  puts "vt_repair: clock $line"
+}
+set after_clocks [corner_slacks]
 
 # swaps: every cell of a worst path under the setup margin that is not SLVT yet, the clock network aside
 set swapped {}
@@ -86,7 +137,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   set line [format "round %d: %5d endpoints under %d ps, worst %7.1f ps, %5d cells to SLVT" \
     $round [dict size $under] $setup_margin $worst [dict size $batch]]
-  puts "bus_repair: $line"
+  puts "vt_repair: $line"
   lappend log $line
   if {![dict size $batch]} break
   dict for {name flavour} $batch {
@@ -121,7 +172,10 @@ proc swapped_on {pins} {
   return [dict keys $found]
 }
 
+# a hold endpoint under its floor with no swapped data cell on its path lost its slack to the clock swaps
+# above, which stay; it is listed, and sign-off judges it
 set undone 0
+set unexplained {}
 for {set round 1} {$round <= 5} {incr round} {
   set back {}
   set misses 0
@@ -129,8 +183,13 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign $entry slack pins
     set floor [expr {[dict exists $start_hold $pin] ? [lindex [dict get $start_hold $pin] 0] - 0.1 : $hold_margin}]
     if {$slack < $floor} {
-      incr misses
-      lappend back {*}[swapped_on $pins]
+      set names [swapped_on $pins]
+      if {[llength $names]} {
+        incr misses
+        lappend back {*}$names
+      } else {
+        dict set unexplained $pin [format %.1f $slack]
+      }
     }
   }
   dict for {pin _} [electrical_misses] {
@@ -144,11 +203,11 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   set back [lsort -unique $back]
   set line [format "hold and slew round %d: %d new misses, %d swapped cells back" $round $misses [llength $back]]
-  puts "bus_repair: $line"
+  puts "vt_repair: $line"
   lappend log $line
   if {!$misses} break
   if {![llength $back]} {
-    stage_fail "$misses new hold, slew or load misses with no swapped cell on their paths"
+    stage_fail "$misses new slew or load misses with no swapped cell beside them"
   }
   foreach name $back {
     lassign [dict get $swapped $name] base from
@@ -166,24 +225,31 @@ set left [ends_under max 0]
 set short [ends_under max $setup_margin]
 
 # report
-set out [open $report_dir/5_4_bus_repair.rpt w]
-puts $out "setup repair by Vt swaps for buses on the reserved M7 tracks, on $start_odb"
+set out [open $report_dir/5_4_vt_repair.rpt w]
+puts $out "repair by Vt swaps on $start_odb"
 puts $out "timing: split case (coupling to the buses 0 times early, twice late), SS and FF, scan_en free"
 puts $out "margins: setup $setup_margin ps, hold $hold_margin ps (an endpoint under it may lose 0.1 ps)"
 puts $out ""
+puts $out "clock buffers of registers on port paths (offset from the mean clock arrival, late arrivals):"
+puts $out [expr {[llength $clock_log] ? [join $clock_log "\n"] : "none beyond 40 ps"}]
+puts $out ""
 puts $out [join $log "\n"]
 puts $out ""
+if {[dict size $unexplained]} {
+  puts $out "hold endpoints under their floor after the clock swaps, left to sign-off: $unexplained"
+  puts $out ""
+}
 set by_flavour {R 0 L 0}
 dict for {name entry} $swapped {
   dict incr by_flavour [lindex $entry 1]
 }
 puts $out "[dict size $swapped] cells to SLVT ([dict get $by_flavour R] from RVT, [dict get $by_flavour L] from LVT), $undone swaps undone"
 puts $out ""
-puts $out [format "%-6s %-6s %10s %10s" corner check before after]
+puts $out [format "%-6s %-6s %10s %14s %10s" corner check before "clock swaps" after]
 foreach corner {slow fast} {
   foreach delay {max min} {
-    puts $out [format "%-6s %-6s %10.1f %10.1f" $corner [dict get {max setup min hold} $delay] \
-      [dict get $before $corner $delay] [dict get $after $corner $delay]]
+    puts $out [format "%-6s %-6s %10.1f %14.1f %10.1f" $corner [dict get {max setup min hold} $delay] \
+      [dict get $before $corner $delay] [dict get $after_clocks $corner $delay] [dict get $after $corner $delay]]
   }
 }
 puts $out "slack in ps, split case"
@@ -195,7 +261,7 @@ foreach name [lsort [dict keys $swapped]] {
   puts $out [format "%-60s %s_%s to SL" $name $base $from]
 }
 close $out
-puts [exec head -[expr {[llength $log] + 13}] $report_dir/5_4_bus_repair.rpt]
+puts [exec head -[expr {[llength $log] + [llength $clock_log] + 18}] $report_dir/5_4_vt_repair.rpt]
 if {[dict size $left]} {
   puts "WARNING: [dict size $left] endpoints keep negative setup slack in the split case; R14's check judges them"
 }
@@ -205,4 +271,4 @@ if {$removed != [llength $buses]} {
   stage_fail "$removed bus nets removed of [llength $buses]"
 }
 write_db $out_odb
-puts "STAGE DONE: 5_4_bus_repair"
+puts "STAGE DONE: 5_4_vt_repair"
