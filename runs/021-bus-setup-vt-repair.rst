@@ -60,7 +60,9 @@ Sign-off
    figures: ... power_mw=89.037 period_ns=0.909 setup_slack_ns=0.021367 hold_slack_ns=0.005746 ...
    SIGNOFF FAIL dsc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``dsc_vt`` (-j 6, without ``--record``): the same three clocks items failed; every other group that had finished when run 022 started passed (frozen 16 of 16, slack, electrical, LVS, IR drop and the rest).
+``dsc_vt`` (``--record``, 51 min at -j 6): SIGNOFF FAIL, 27 passed; failed: the same three clocks items, and routing only by its pending row, under which nothing failed any more (the row is removed). Frozen passed 16 of 16; setup +8.7 ps and hold +9.2 ps (worst over the corners)::
+
+   SIGNOFF FAIL dsc_vt (not signed off): 27 passed; failed: routing, clocks; not applicable: antenna, rebuilt, levels, faults, record
 
 The clocks group had not run since run 013, and the clock tree was rebuilt in runs 015 and 018.
 
