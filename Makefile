@@ -68,7 +68,7 @@ route: groute
 	  $(OPENROAD) flow/droute.tcl)
 
 eco: route
-	$(call stage,5_3_eco,flow/eco.tcl flow/clock_leaves.tcl flow/strap_ends.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
+	$(call stage,5_3_eco,flow/eco.tcl flow/strap_ends.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
 # repair by Vt swaps that move no wire: clocks of registers on port paths, and setup with buses on the

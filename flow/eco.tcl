@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/strap_ends.tcl
-source flow/clock_leaves.tcl
 
 proc elapsed {step start} {
   set seconds [expr {[clock seconds] - $start}]
@@ -138,14 +137,6 @@ set pins_before {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set pins_before [$net getName] [net_pins $net]
-}
-
-# clock leaves far from their registers move to them (flow/clock_leaves.tcl), before repair, so that the
-# moved buffers are legalized and their nets routed again with the repair's cells
-set moved_leaves [place_clock_leaves $block 40]
-puts "eco: [llength $moved_leaves] clock leaf buffers moved to their registers"
-foreach move $moved_leaves {
-  puts [format "eco:   %-50s farthest sink %6.1f um, then %6.1f um" {*}$move]
 }
 
 # repair
