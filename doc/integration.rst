@@ -93,7 +93,7 @@ The stream buses take every eighth M4 track, so the top level has seven free tra
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 020 the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted; the Vt stage keeps every clock network cell, so these stand for its database too. The models of the final database give the figures to balance against.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 023 the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted; the Vt stage keeps every clock network cell, so these stand for its database too. The registers on port paths lie within 41.8 ps of the mean clock arrival at FF, 35.6 ps at TT and 29.1 ps at SS (sign-off's measure, run 023). The clock slew at TT reaches 67.8 ps on 32 register clock pins of lane 12, over the 60 ps limit, which is open (see the README). The models of the final database give the figures to balance against.
 
 ``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
 
@@ -130,7 +130,7 @@ The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 88.9 mW on run 018's routed database (before its ECO stage), and the block's own drop was 0.83% on VDD and 0.98% on VSS there, and 0.83% and 0.99% on run 020's final database, which leaves about 1.0% of the 2% to the levels above.
+The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 89.0 mW at TT on run 023's final database, and the block's own drop there was 0.83% on VDD and 0.99% on VSS, which leaves about 1.0% of the 2% to the levels above.
 
 Test
 ----

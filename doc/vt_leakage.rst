@@ -86,24 +86,51 @@ macros                                         902.3 uW (estimate)  902.3 uW (es
 
 Cell leakage falls from 186.9 to 34.4 uW, by 82%. Timing with the scan enable free, so that shift hold paths are included: the ECO stage gave the final database setup +7.9 ps at SS and +159.0 ps at FF and hold +37.3 ps at SS and +5.7 ps at FF; after the Vt stage its own timing gives the same setup and SS hold and +9.2 ps of hold at FF. At the start 1 endpoint was under the 12 ps setup margin (the worst one, at SS, which the stage may not make worse) and 115 under the 15 ps hold margin.
 
+Run 023 is the current final database: run 020's routes with the Vt repair stage after the ECO stage (two requantizer clock leaves and 48 data-path cells to SLVT, see the specification's physical flow), and the Vt stage timed with buses on the reserved M7 tracks in the split case and an 8 ps setup margin:
+
+=========  ================  ================  ===================  ===================
+Flavour    Cells, final      Cells, Vt stage   Leakage at TT,       Leakage at TT,
+           (run 023)         (run 023)         final (run 023)      Vt stage (run 023)
+=========  ================  ================  ===================  ===================
+SLVT       16,681 (15.22%)   1,284 (1.17%)     166.4 uW             13.7 uW
+LVT        8,486 (7.74%)     8,470 (7.73%)     12.1 uW              11.6 uW
+RVT        84,409 (77.03%)   99,822 (91.10%)   8.9 uW               10.5 uW
+cells      109,576           109,576           187.4 uW             35.7 uW
+macros                                         902.3 uW (estimate)  902.3 uW (estimate)
+=========  ================  ================  ===================  ===================
+
+Cell leakage falls from 187.4 to 35.7 uW, by 81%, 1.3 uW more than in run 020, whose Vt stage timed the block without buses and with a 12 ps margin: the bus-loaded case keeps 147 more SLVT cells. Slack at each point:
+
+=====================================================  ==========  ==========  ==========  ==========
+Database and timing                                    Setup SS    Hold SS     Setup FF    Hold FF
+=====================================================  ==========  ==========  ==========  ==========
+final, sign-off (``func``, run 023)                    +21.4 ps    +37.4 ps    +158.3 ps   +5.7 ps
+final, R14 split case (scripts/reserved_track_timing)  +13.3 ps    +34.1 ps    +153.7 ps   +3.4 ps
+Vt stage, its own timing (split case, both modes)      +8.1 ps     +34.1 ps    +153.1 ps   +6.9 ps
+Vt stage, R14 split case                               +8.1 ps     +34.1 ps    +154.2 ps   +6.9 ps
+Vt stage, sign-off (``func``, run 023)                 +8.7 ps     +37.0 ps    +158.8 ps   +9.2 ps
+=====================================================  ==========  ==========  ==========  ==========
+
+Shift mode has the same hold as ``func`` at each corner (the same scan links) and over 4.4 ns of setup.
+
 Where the limit was met
 -----------------------
 
-The stage stopped where the setup margin at SS was reached, 12.0 ps on the worst path. Of the 1,229 SLVT cells left, three are the wire buffers at the root of the clock network, which the stage keeps. The others lie on the paths below, each within 32 ps of setup slack (12 ps margin and 20 ps more), or on paths of the same registers where a move to LVT broke the margin and was undone.
+In run 023 the stage stopped where the 8 ps setup margin in the split case was reached (+8.1 ps at SS on the worst path). ``7_vt_limit.rpt`` lists the 1,198 setup paths within 28 ps of slack (margin and 20 ps more) that keep SLVT cells, 711 SLVT cells in all, and the 569 other SLVT cells, each of which the stage tried to move to LVT and put back because a margin broke. The endpoint groups with the most such paths:
 
-==========================================================  ======  ==========
-Endpoint registers                                          Paths   Worst
-==========================================================  ======  ==========
-output FIFO entries (``u_out.entries``)                     524     12.0 ps
-pointwise lane products (``lanes[*].u_pw_lane.product_*``)  101     12.0 ps
-depthwise engine products (``u_dw_engine_*.products``)      60      12.1 ps
-decoder header (``u_decoder.head_data``)                    32      19.3 ps
-requantizer sums (``u_requant.units[*]...product_sum``)     18      12.9 ps
-tile scheduler row columns (``u_tile_sched.row_columns``)   13      17.7 ps
-others                                                      53      12.5 ps
-==========================================================  ======  ==========
+=============================================================  ======  ==========
+Endpoint registers                                             Paths   Worst
+=============================================================  ======  ==========
+output FIFO entries (``u_out.entries``)                        841     8.5 ps
+output data (``u_out.out_data``)                               64      9.1 ps
+pointwise lane products (``lanes[*].u_pw_lane.product_*``)     96      8.1 ps
+depthwise engine products (``u_dw_engine_*.products``)         58      8.1 ps
+requantizer sums and carries (``u_requant.units[*]...``)       44      8.1 ps
+tile scheduler row columns and descriptor (``u_tile_sched``)   37      8.2 ps
+others                                                         58      8.1 ps
+=============================================================  ======  ==========
 
-These are the multiplier and requantizer paths that set the clock at closure, so the SLVT cells that remain are those that the 909 ps period needs with the 12 ps margin. ``7_vt_limit.rpt`` lists every such path with its SLVT cells, and every other SLVT cell with its slack and the reason that it stayed.
+These are the multiplier, requantizer and output-FIFO paths that set the clock at closure, so the SLVT cells that remain are those that the 909 ps period needs with the margin and the buses.
 
 Runs
 ----
@@ -120,6 +147,13 @@ Run         What ran                                                         Res
 018         ``flow/vt.tcl`` on run 018's detailed route before the ECO,      SLVT 1.14%, LVT 7.96%, RVT 90.90%,
             then the project's scripts                                       34.8 uW of cells, setup +12.0 ps
                                                                              at SS
+020         ``make vt`` on run 020's final database (timing without          SLVT 1.04%, 34.4 uW of cells
+            buses, 12 ps margin), then ``--only slack,electrical,
+            frozen,lvs``
+021         ``make vt`` with the split-case timing, 8 ps margin; full        SLVT 1.17%; sign-off failed only
+            ``signoff run signoff/dsc_vt.toml --record``                     the clocks group
+023         the same on run 023's final database, with the project's        figures above
+            scripts and the full sign-off run
 ==========  ===============================================================  ==================================
 
 In run 016 a batch whose misses were not cleared after six rounds was undone whole, and every one of its cells was barred from the rest of the step, so the move from LVT to RVT kept only its first batch. Run 017 added the later rounds and lets the cells of an undone batch be tried again.

@@ -7,7 +7,7 @@ dsc,excepted_endpoints,0
 dsc,exceptions,2
 dsc,hold_slack_ns,0.005746
 dsc,period_ns,0.909
-dsc,power_mw,89.0367
+dsc,power_mw,89.0396
 dsc,setup_slack_ns,0.021367
 dsc,synth_cells,111588
 dsc,timed_endpoints,46472
@@ -20,7 +20,7 @@ dsc_vt,excepted_endpoints,0
 dsc_vt,exceptions,2
 dsc_vt,hold_slack_ns,0.009217
 dsc_vt,period_ns,0.909
-dsc_vt,power_mw,88.0902
+dsc_vt,power_mw,88.0931
 dsc_vt,setup_slack_ns,0.008748
 dsc_vt,synth_cells,111588
 dsc_vt,timed_endpoints,46472
