@@ -63,6 +63,13 @@ late paths and setup and the early one for early paths and hold (``read_liberty 
 OpenSTA), and applies no derate of its own to the block's arcs, which already carry the block's. The
 shares of each model are in ``work/*_shares.txt``.
 
+On the views of run 023's Vt database the check fails on outputs: at SS 19 of its 490 figures differ by
+more than 5 ps (worst ``desc_valid``, the late model 13.9 ps below the block's setup slack and the early
+model 9.6 ps above its hold slack), at FF one (``desc_valid``, 5.8 ps); inputs agree. On a placed-only
+trial the check matched to 0.00 ps, so "agree by construction" above does not hold on the routed wires,
+and the cause is open. Until it is found, a top level should add 14 ps to its setup and 10 ps to its hold
+margin on paths from the block's ``desc_*`` and ``out_*`` outputs.
+
 Pin map
 -------
 
