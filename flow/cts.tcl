@@ -27,6 +27,40 @@ foreach macro [check_macros] {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# The tree builder can leave a leaf buffer far from the registers it drives: lane 12's registers
+# lie in two groups 45 um apart, and the leaf buffers of the western group stood beside the
+# eastern group, so their leaf wires set the clock slew (67.8 ps at TT against 60). A leaf buffer
+# (one that drives registers, not only clock gates) moves to the centre of its loads' pins when it stands more than
+# max_offset um from it, so that the long wire runs from its parent to a single buffer input.
+# Branch buffers stay where the tree builder balanced them: moving them as well (trial) worsened
+# hold before repair from -68 to -97 ps. Legalisation and repair below see the new places.
+proc centre_clock_buffers {max_offset} {
+  set block [ord::get_db_block]
+  set limit [expr {round($max_offset * 1000)}]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set sx 0; set sy 0; set count 0; set registers 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [[$iterm getInst] getMaster]
+      if {[$load isSequential] && ![string match ICG* [$load getName]]} { incr registers }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr count
+    }
+    if {$registers == 0 || $count == 0} continue
+    lassign [[$inst findITerm Y] getAvgXY] found px py
+    set cx [expr {$sx / $count}]; set cy [expr {$sy / $count}]
+    set offset [expr {abs($cx - $px) + abs($cy - $py)}]
+    if {$offset <= $limit} continue
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {round($lx + $cx - $px)}] [expr {round($ly + $cy - $py)}]
+    puts [format "cts: moved %s %.1f um to the centre of its %d loads" \
+      [$inst getName] [expr {$offset / 1000.0}] $count]
+  }
+}
+centre_clock_buffers 20
+
 # leaf nets of the tree under a root net, with the place of each leaf's driver
 proc leaf_nets {root} {
   set leaves {}
