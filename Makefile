@@ -85,8 +85,13 @@ final: vt-repair
 
 # hand-off views
 .PHONY: views views-trial
+# keyed like a stage, so that the port-timing check reads the views again without writing them
+VIEWS_INPUTS := scripts/write_views.sh flow/views.tcl flow/reserved_buses.tcl flow/port_slacks.tcl flow/model_ocv.py \
+	scripts/lef_obstructions.py scripts/check_lef_tracks.py constraints/dsc_shift.sdc $(FLOW_COMMON) \
+	$(FLOW_DIR)/7_vt.odb $(FLOW_DIR)/7_vt.gds
 views: vt
-	VIEWS_ODB=$(FLOW_DIR)/7_vt.odb NUM_CORES=$(NUM_CORES) scripts/write_views.sh
+	$(call stage,8_views,$(VIEWS_INPUTS),\
+	  VIEWS_ODB=$(FLOW_DIR)/7_vt.odb NUM_CORES=$(NUM_CORES) scripts/write_views.sh)
 
 views-trial:
 	NUM_CORES=$(NUM_CORES) scripts/write_views.sh --trial

@@ -11,10 +11,13 @@ such a model, with the derates' share of each port's timing measured on the bloc
   early library  the same setup and hold arcs; clock-to-output tables as the earliest derated arrival,
                  min_clock_tree_path early-derated
 
-A clock-to-output table T(C) becomes k (T(C) - T(L)) + A, where L is the port's load in the constraints,
-A the derated arrival at the port that the library stands for (latest or earliest, measured on the
-block with that load) and k the design-wide cell derate of that side. The table then gives the block's
-own arrival at the constraints' load, and keeps the derate's slope over the load.
+A clock-to-output table T(C) becomes k (T(C) - T(L + P)) + A, where L is the port's load in the
+constraints, P the output pin's capacitance in the model, A the derated arrival at the port that the
+library stands for (latest or earliest, measured on the block with that load) and k the design-wide cell
+derate of that side. A timing tool looks the table up at the net's whole capacitance, the pin's own
+included: on a routed block write_timing_model gives an output pin the capacitance of its wire inside
+the block (4.1 fF for desc_valid), and a table anchored at L alone read 14 ps late there. The table
+then gives the block's own arrival at the constraints' load, and keeps the derate's slope over the load.
 
 usage: model_ocv.py MODEL SHARES LATE_LIB EARLY_LIB
 SHARES holds one line a figure:
@@ -109,6 +112,10 @@ def write_model(lines, side, derates, library, inputs, outputs, loads, path):
         match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', stripped)
         if match:
             pin = match.group(1)
+            pin_capacitance = 0.0
+        match = re.match(r"capacitance\s*:\s*([-0-9.eE+]+)\s*;", stripped)
+        if match and pin is not None:
+            pin_capacitance = float(match.group(1))
         if stripped.startswith("timing()"):
             timing_type = None
         match = re.match(r"timing_type\s*:\s*(\w+)\s*;", stripped)
@@ -143,7 +150,7 @@ def write_model(lines, side, derates, library, inputs, outputs, loads, path):
                     fail(f"no {side} {edge} arrival for output {pin}")
                 if index is None or not stripped.endswith(");"):
                     fail(f"pin {pin}: its {table} table is not one line of values over index_1")
-                anchor = interpolate(index, numbers(stripped[len("values("):]), loads[pin])
+                anchor = interpolate(index, numbers(stripped[len("values("):]), loads[pin] + pin_capacitance)
                 transform = lambda value, arrival=figures, anchor=anchor: k * (value - anchor) + arrival
                 seen_outputs.add((pin, edge))
             elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
