@@ -209,6 +209,7 @@ signoff: vt
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) signoff-vt || status=1; \
 	$(MAKE) -k vt-reports || status=1; \
+	$(MAKE) port-timing || status=1; \
 	exit $$status
 
 # only the flow's stages depend on each other, so make -j runs the flow beside the function checks, and the

@@ -76,7 +76,7 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 | `make bench` | the twelve bench runs in Verilator, outside sign-off |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
 | `make final` | the stages after placement: scan stitching, clock tree, global and detailed route, the ECO stage, the Vt repair stage, fill, GDS and the routed picture |
-| `make signoff` | rebuilds the design to GDS and through the Vt stage, runs `signoff run` on `signoff/dsc.toml` and `signoff/dsc_vt.toml` in full and the project's own checks (scan shift through every chain, four-state reset, utilization, clock insertion and skew, reserved M7 tracks, R14's bus-loaded timing, Vt mix, leakage at TT); fails when any of them fails |
+| `make signoff` | rebuilds the design to GDS and through the Vt stage, runs `signoff run` on `signoff/dsc.toml` and `signoff/dsc_vt.toml` in full and the project's own checks (scan shift through every chain, four-state reset, utilization, clock insertion and skew, reserved M7 tracks, R14's bus-loaded timing, Vt mix, leakage at TT), writes the hand-off views from the Vt database and compares their Liberty port timing with the block's own; fails when any of them fails |
 | `make views` | hand-off views of the Vt stage's database in build/views: GDS, LEF with the reserved M7 tracks open, Liberty (a late and an early model) and SPEF at SS and FF, scan netlist, the SDC of each mode, and the bus-loaded SPEF and Liberty |
 | `make port-timing` | the hand-off models' port timing against the block's own at SS and FF |
 | `make eco` | the ECO stage on the detailed route: clock leaf buffers moved to their registers, repair on extracted parasitics, then every signal net rerouted from its guides |
