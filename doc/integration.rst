@@ -54,21 +54,24 @@ The model's session therefore times every port with zero port delays twice, with
 (5% on cells and nets, 10% on the SRAMs) and without them, for rising and falling data separately, and
 ``flow/model_ocv.py`` writes two libraries from the derate-free model: setup and hold arcs shifted by
 the derates' share of the port's slack; clock-to-output tables anchored to the block's own latest
-derated arrival (late library) or earliest derated arrival (early library) at the SDC's output load,
-with ``write_timing_model``'s slope over the load times the cell derate; the clock tree path arcs
-derated. ``make port-timing`` times both libraries in a wrapper at the SDC's load against the block: at
-that load the output figures agree by construction, so the check tests the libraries as written and
-read, and the input arcs as shifted; it does not test the tables' slope at other loads. A top level reads the late library for
+derated arrival (late library) or earliest derated arrival (early library) at the SDC's output load
+plus the output pin's own capacitance in the model, with ``write_timing_model``'s slope over the load
+times the cell derate; the clock tree path arcs derated. On a routed block the model gives each output
+pin the capacitance of the block's wire inside (4.1 fF on ``desc_valid``), and a timing tool adds it to
+the load it sees, so the table is anchored where the top level reads it. ``make port-timing`` times both
+libraries in a wrapper at the SDC's load against the block: at that load the output figures agree by
+construction, so the check tests the libraries as written and read, and the input arcs as shifted; it
+does not test the tables' slope at other loads. A top level reads the late library for
 late paths and setup and the early one for early paths and hold (``read_liberty -max`` and ``-min`` in
 OpenSTA), and applies no derate of its own to the block's arcs, which already carry the block's. The
 shares of each model are in ``work/*_shares.txt``.
 
-On the views of run 023's Vt database the check fails on outputs: at SS 19 of its 490 figures differ by
-more than 5 ps (worst ``desc_valid``, the late model 13.9 ps below the block's setup slack and the early
-model 9.6 ps above its hold slack), at FF one (``desc_valid``, 5.8 ps); inputs agree. On a placed-only
-trial the check matched to 0.00 ps, so "agree by construction" above does not hold on the routed wires,
-and the cause is open. Until it is found, a top level should add 14 ps to its setup and 10 ps to its hold
-margin on paths from the block's ``desc_*`` and ``out_*`` outputs.
+On the views of run 023's Vt database, with the tables anchored at the SDC load alone, the check failed on
+outputs: at SS 19 of its 490 figures differed by more than 5 ps (worst ``desc_valid``, 13.9 ps), at FF
+one (``desc_valid``, 5.8 ps); inputs agreed. With the anchor at the SDC load plus the pin's capacitance,
+the same models rewritten in a trial folder agree to 0.01 ps at SS and at FF (490 figures each). No full
+run has written the views since; a top level that uses run 023's views should add 14 ps to its setup and
+10 ps to its hold margin on paths from the block's ``desc_*`` and ``out_*`` outputs.
 
 Pin map
 -------
@@ -100,7 +103,7 @@ The stream buses take every eighth M4 track, so the top level has seven free tra
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 023 the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted; the Vt stage keeps every clock network cell, so these stand for its database too. The registers on port paths lie within 41.8 ps of the mean clock arrival at FF, 35.6 ps at TT and 29.1 ps at SS (sign-off's measure, run 023). The clock slew at TT reaches 67.8 ps on 32 register clock pins of lane 12, over the 60 ps limit, which is open (see the README). The models of the final database give the figures to balance against.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 023 the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted; the Vt stage keeps every clock network cell, so these stand for its database too. The registers on port paths lie within 41.8 ps of the mean clock arrival at FF, 35.6 ps at TT and 29.1 ps at SS (sign-off's measure, run 023). The clock slew at TT reached 67.8 ps on 32 register clock pins of lane 12 in run 023, over the 60 ps limit; with the leaf buffers centred on their registers in the clock-tree stage it passed in run 024, whose insertion figures were not kept. The models of the final database give the figures to balance against.
 
 ``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
 

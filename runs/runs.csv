@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 021-bus-setup-vt-repair,2026-12-21,1ac5547,final,21.4,0.0,5.7,0,0,14311
 022-clock-leaf-moves,2026-12-22,5e6824d,eco,-9.9,-57.2,-28.7,0,0,n/a
 023-vt-repair-port-clocks,2026-12-22,f575e92,final,21.4,0.0,5.7,0,0,14311
+024-clock-leaf-centring,2026-12-22,0400a85,final,18.7,0.0,4.2,0,0,14314

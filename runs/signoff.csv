@@ -1,17 +1,17 @@
 name,figure,value
 dsc,bench_throughput_pct,98.3
-dsc,cell_area_um2,14311.1
+dsc,cell_area_um2,14313.6
 dsc,core_area_um2,40286.9
 dsc,die_area_um2,42065.5
 dsc,excepted_endpoints,0
 dsc,exceptions,2
-dsc,hold_slack_ns,0.005746
+dsc,hold_slack_ns,0.004202
 dsc,period_ns,0.909
-dsc,power_mw,89.0396
-dsc,setup_slack_ns,0.021367
+dsc,power_mw,89.0211
+dsc,setup_slack_ns,0.01869
 dsc,synth_cells,111588
 dsc,timed_endpoints,46472
-dsc,wire_length_um,542798
+dsc,wire_length_um,542379
 dsc_vt,bench_throughput_pct,98.3
 dsc_vt,cell_area_um2,14311.1
 dsc_vt,core_area_um2,40286.9

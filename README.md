@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![final layout (run 020's routes, which runs 021 and 023 keep)](runs/pictures/routed-020.png)
 
-The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing. Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 finished the ECO stage: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. Runs 021 and 023 added a Vt repair stage after it, which changes cells only to twins of another flavour, so that no wire moves: it pulls in the clock of the registers on port paths that lie far from the mean clock arrival, and repairs setup with buses on the reserved M7 tracks (R14). Run 023 is the current final database (commit f575e92). On it `signoff run signoff/dsc.toml --record` gave SIGNOFF OPEN: 27 groups passed, and the one item left is the clock slew at TT, 67.8 ps against 60 on 32 register clock pins of lane 12, which is open in signoff/pending with its cause (run 021) and the rejected fix (run 022). On the Vt stage's database (1.17% SLVT, cell leakage at TT 35.7 uW from 187.4) `signoff run signoff/dsc_vt.toml --record` gave SIGNOFF OPEN as well: 28 groups passed, the frozen group among them, with the same clock slew item open. The block is therefore not signed off, and release 1.0 has not been made.
+The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing. Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 finished the ECO stage: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. Runs 021 and 023 added a Vt repair stage after it, which changes cells only to twins of another flavour, so that no wire moves: it pulls in the clock of the registers on port paths that lie far from the mean clock arrival, and repairs setup with buses on the reserved M7 tracks (R14). Run 023 (commit f575e92) is the last run signed off on both levels: `signoff run signoff/dsc.toml --record` gave SIGNOFF OPEN with 27 groups passed and one item left, the clock slew at TT (67.8 ps against 60 on 32 register clock pins of lane 12), and on the Vt stage's database (1.17% SLVT, cell leakage at TT 35.7 uW from 187.4) `signoff run signoff/dsc_vt.toml --record` gave SIGNOFF OPEN with the same item. Run 024 (commit 0400a85) moved the far leaf buffers to their registers in the clock-tree stage and reran the flow from the tree: on its final database sign-off found the clock slew passing, and one new miss, 20 scan-enable pins over the 0.32 ns slew limit at FF (worst 0.3364 ns), listed in signoff/pending with its cause. Run 024's databases were lost with its machine before the Vt level was signed off, so the committed flow has no complete final database yet; run 025 rebuilds it from synthesis. The block is therefore not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -29,16 +29,16 @@ The flow runs from synthesis to GDS. The first full sign-off run on the routed G
 | Vt mix | SLVT <= 28%, RVT >= 30% | 15.22% SLVT, 7.74% LVT, 77.03% RVT on the final database; 1.17% SLVT, 7.73% LVT, 91.10% RVT after the Vt stage | run 023 |
 | leakage at TT | reported | 187.4 uW of cells (SLVT 166.4) on the final database, 35.7 uW after the Vt stage; 902.3 uW of macros (estimate) | run 023 |
 | clock insertion, skew | reported; spread about 60 ps at SS | 253.8 to 358.8 ps at SS (mean 324.9), global skew 105.0 ps with OCV, late spread 62.7 ps (extracted, routed) | run 023 |
-| clock slew at TT | 60 ps at register clock pins | 67.8 ps, 32 of 11,138 pins over (lane 12): open | runs 021, 023 |
+| clock slew at TT | 60 ps at register clock pins | passed (leaf buffers centred on their registers in the clock-tree stage); 67.8 ps in runs 021 and 023 | run 024 (sign-off, `dsc`) |
 | registers at ports | within 5% of the period of the mean clock arrival | 41.8 ps at FF, 35.6 at TT, 29.1 at SS against 45.45 (46.2 ps at FF in run 021) | run 023 |
 | static IR drop | 2% per rail | 0.83% VDD, 0.99% VSS | run 023 |
 | DRC | clean | passed, 90 of 450 windows | run 023 |
 | LVS | clean | passed | run 023 |
-| slew | Liberty limits | 0 pins over; worst 0.302 ns at FF against 0.32 | run 023 |
+| slew | Liberty limits | 20 scan-enable pins over at FF, worst 0.3364 ns against 0.32: open (run 024); 0 over, worst 0.302 ns, in run 023 | runs 023, 024 |
 | routing | no marker, open or short | passed: 0 opens of 110,487 signal nets, 0 shorts, 0 rule violations; router 0 markers after 7 passes of the ECO stage's route | runs 020, 023 |
 | power (workload) | reported | 89.0 mW | run 023 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run, and run 023 is the last full sign-off run (recorded in runs/signoff.csv). CI passed in 18 min 57 s in the project's CI on commit 34ac3bd (the last landing), within the 20 minutes it aims at.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run, and run 023 is the last full sign-off run of both levels. runs/signoff.csv holds run 024's `dsc` figures (setup +18.7 ps, hold +4.2 ps) and run 023's `dsc_vt` figures. CI passed in 17 min 16 s in the project's CI on commit 2e29460 (the last landing), within the 20 minutes it aims at.
 
 ## RTL freeze
 
@@ -54,12 +54,13 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair and extends the VSS M7 strap ends past their V7 cuts, the Vt repair stage (port register clocks, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair and extends the VSS M7 strap ends past their V7 cuts, the Vt repair stage (port register clocks, setup with R14's buses, and the drivers of slew misses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Clock slew at TT: 67.8 ps against the 60 ps limit on 32 register clock pins of lane 12 (sign-off's clocks group, runs 021 and 023; listed in signoff/pending for both levels). Eight of lane 12's sixteen leaf buffers stand 46 to 65 um from their registers, and the leaf wires set the slew (10 ps at the driver, 67.5 ps at the pin). Moving the leaves in the ECO stage (run 022) routed clean but broke setup and hold, because the repair timed the moved leaves on their old wires; the move belongs in the clock-tree stage, a rerun of the flow from the tree. This is the first attempt.
+- Slew at FF: 20 scan-enable pins of register tables over 0.32 ns, worst 0.3364 ns (sign-off's electrical group, run 024; listed in signoff/pending for both levels). The ECO stage repairs slew with a 10% margin on the wires before it reroutes every signal net, and these marginal nets come out of the reroute longer (run 022 saw the same). The Vt repair stage now moves the driver of each net with a slew or load miss to SLVT, which moves no wire; it has not yet run on a full final database (run 025).
+- The committed flow has no complete final database: run 024's was lost with its machine, and run 023's came from the clock-tree stage before the leaf centring.
 - Register clock insertion spreads by 62.7 ps at SS on the routed wires (late arrivals), against the aim of about 60 ps. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
-- The hand-off Liberty models carry the block's OCV (a late and an early model for each corner, flow/model_ocv.py); `make views` wrote every view from run 023's Vt database (the LEF check passed: 1,265 reserved M7 tracks free, 270 pin shapes clear). The port-timing check (scripts/check_port_timing.tcl) fails on them at SS: of 490 figures, 19 output figures of `desc_data`, `desc_valid` and `out_data` differ from the block's own timing by more than its limit, worst 13.9 ps (`desc_valid`: the late model 13.9 ps pessimistic for setup, the early model 9.6 ps optimistic for hold), and at FF 1 figure (`desc_valid`, 5.8 ps against 5). On the placed-only trial of run 018 the same check matched to 0.00 ps, so what the routed wires change in the output anchoring is not yet found. `make port-timing` also writes the views again, since `views` has no stage key.
+- The hand-off Liberty models carry the block's OCV (a late and an early model for each corner, flow/model_ocv.py); `make views` wrote every view from run 023's Vt database (the LEF check passed: 1,265 reserved M7 tracks free, 270 pin shapes clear), and the port-timing check (scripts/check_port_timing.tcl) failed on them on outputs, worst 13.9 ps at SS (`desc_valid`) and 5.8 ps at FF. The cause: on a routed block the model gives each output pin its internal wire capacitance (4.1 fF on `desc_valid`), which a timing tool adds to the load, while each clock-to-output table was anchored at the SDC load alone. Each table is now anchored at the SDC load plus the pin's own capacitance; on run 023's models, rewritten in a trial folder, the check's worst difference fell to 0.01 ps at SS and at FF (490 figures each, commit 9c95b7f). No full run has written the views since. `make views` is now keyed on its inputs like a stage, so `make port-timing` reads the views without writing them again.
 - Release 1.0 needs SIGNOFF PASS (or OPEN after three attempts) on both levels from a clean checkout with build/ empty, and `signoff run --release`; neither has run.
 
 Known weaknesses:
