@@ -4,10 +4,11 @@ source flow/bus_timing.tcl
 
 # repair by Vt swaps on the routed database
 # A cell that changes to a twin of another flavour keeps its footprint, pins and obstructions, so no wire
-# moves. Two repairs are made so, after the ECO stage's route:
+# moves. Three repairs are made so, after the ECO stage's route:
 # - clock arrival at the registers on port paths: the buffer that clocks a register more than 40 ps after
 #   the mean clock arrival (flow/port_clocks.tcl, at SS and at FF) goes to SLVT, one more than 40 ps before
 #   it to RVT. Sign-off holds these registers within 5% of the period of the mean.
+# - slew and load misses: the driver of the net goes to SLVT.
 # - setup with buses on the reserved M7 tracks: the ECO stage repairs on the block's own wires. R14's split
 #   case (buses switching with early paths and against late ones) costs up to 10 ps of setup at SS on top
 #   of that, and a repair with wider margins would need another full reroute. Each cell on the worst path
@@ -115,6 +116,49 @@ foreach line $clock_log {
   puts "vt_repair: clock $line"
 }
 set after_clocks [corner_slacks]
+
+# slew and load misses that the ECO stage's route leaves: its repair sized the nets on the wires before the
+# reroute of every signal net, and a marginal net (scan enables of the register tables, 0.30 ns at FF) can
+# come out over the limit. The driver of each such net goes to SLVT, which drives the same wire faster; a
+# clock network cell is left alone, since its flavour sets clock arrival. A miss that stays is listed.
+proc net_driver {pin_name} {
+  if {![string match */* $pin_name]} {
+    return NULL
+  }
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] eq "output"} {
+    return [sta::sta_to_db_inst [$pin instance]]
+  }
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return [sta::sta_to_db_inst [$other instance]]
+    }
+  }
+  return NULL
+}
+set driver_swaps {}
+set driver_log {}
+dict for {pin _} $start_electrical {
+  set db_inst [net_driver $pin]
+  if {$db_inst eq "NULL"} {
+    lappend driver_log "$pin: driven by a port, left"
+    continue
+  }
+  set name [$db_inst getName]
+  set flavour [flavour_of $db_inst]
+  if {[dict exists $clock_cells $name] || ![llength $flavour] || [lindex $flavour 1] eq "SL"} {
+    lappend driver_log "$pin: driver $name ([[$db_inst getMaster] getName]) left"
+    continue
+  }
+  if {![dict exists $driver_swaps $name]} {
+    lassign $flavour base from
+    set_flavour $db_inst $base SL
+    dict set driver_swaps $name [list $base $from]
+    lappend driver_log "$pin: driver $name ${base}_$from to SL"
+  }
+}
+set start_electrical [electrical_misses]
+puts "vt_repair: [dict size $driver_swaps] drivers of slew or load misses to SLVT, [dict size $start_electrical] misses left"
 
 # swaps: every cell of a worst path under the setup margin that is not SLVT yet, the clock network aside
 set swapped {}
@@ -233,6 +277,10 @@ puts $out ""
 puts $out "clock buffers of registers on port paths (offset from the mean clock arrival, late arrivals):"
 puts $out [expr {[llength $clock_log] ? [join $clock_log "\n"] : "none beyond 40 ps"}]
 puts $out ""
+puts $out "drivers of slew or load misses:"
+puts $out [expr {[llength $driver_log] ? [join $driver_log "\n"] : "no miss at the start"}]
+puts $out "[dict size $driver_swaps] drivers to SLVT, [dict size $start_electrical] slew or load misses left[expr {[dict size $start_electrical] ? ": [dict keys $start_electrical]" : ""}]"
+puts $out ""
 puts $out [join $log "\n"]
 puts $out ""
 if {[dict size $unexplained]} {
@@ -260,8 +308,12 @@ foreach name [lsort [dict keys $swapped]] {
   lassign [dict get $swapped $name] base from
   puts $out [format "%-60s %s_%s to SL" $name $base $from]
 }
+foreach name [lsort [dict keys $driver_swaps]] {
+  lassign [dict get $driver_swaps $name] base from
+  puts $out [format "%-60s %s_%s to SL (driver of a slew or load miss)" $name $base $from]
+}
 close $out
-puts [exec head -[expr {[llength $log] + [llength $clock_log] + 18}] $report_dir/5_4_vt_repair.rpt]
+puts [exec head -[expr {[llength $log] + [llength $clock_log] + [llength $driver_log] + 20}] $report_dir/5_4_vt_repair.rpt]
 if {[dict size $left]} {
   puts "WARNING: [dict size $left] endpoints keep negative setup slack in the split case; R14's check judges them"
 }

@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 022-clock-leaf-moves,2026-12-22,5e6824d,eco,-9.9,-57.2,-28.7,0,0,n/a
 023-vt-repair-port-clocks,2026-12-22,f575e92,final,21.4,0.0,5.7,0,0,14311
 024-clock-leaf-centring,2026-12-22,0400a85,final,18.7,0.0,4.2,0,0,14314
+025-rebuild-vt-repair-slew,2026-12-22,477ded2,droute,-14.4,-227.2,-5.0,0,0,n/a

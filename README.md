@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![final layout (run 020's routes, which runs 021 and 023 keep)](runs/pictures/routed-020.png)
 
-The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing. Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 finished the ECO stage: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. Runs 021 and 023 added a Vt repair stage after it, which changes cells only to twins of another flavour, so that no wire moves: it pulls in the clock of the registers on port paths that lie far from the mean clock arrival, and repairs setup with buses on the reserved M7 tracks (R14). Run 023 (commit f575e92) is the last run signed off on both levels: `signoff run signoff/dsc.toml --record` gave SIGNOFF OPEN with 27 groups passed and one item left, the clock slew at TT (67.8 ps against 60 on 32 register clock pins of lane 12), and on the Vt stage's database (1.17% SLVT, cell leakage at TT 35.7 uW from 187.4) `signoff run signoff/dsc_vt.toml --record` gave SIGNOFF OPEN with the same item. Run 024 (commit 0400a85) moved the far leaf buffers to their registers in the clock-tree stage and reran the flow from the tree: on its final database sign-off found the clock slew passing, and one new miss, 20 scan-enable pins over the 0.32 ns slew limit at FF (worst 0.3364 ns), listed in signoff/pending with its cause. Run 024's databases were lost with its machine before the Vt level was signed off, so the committed flow has no complete final database yet; run 025 rebuilds it from synthesis. The block is therefore not signed off, and release 1.0 has not been made.
+The flow runs from synthesis to GDS. The first full sign-off run on the routed GDS (run 013) failed LVS, hold, slew and routing. Runs 015 and 018 moved every power strap onto a routing track, fixed the pin map and spaced the row buffers, and run 018's detailed route converged to no marker by itself. Run 020 finished the ECO stage: after repair on the extracted wires it reroutes every signal net from its guides, and that route converged to no marker in seven passes. Runs 021 and 023 added a Vt repair stage after it, which changes cells only to twins of another flavour, so that no wire moves: it pulls in the clock of the registers on port paths that lie far from the mean clock arrival, and repairs setup with buses on the reserved M7 tracks (R14). Run 023 (commit f575e92) is the last run signed off on both levels: `signoff run signoff/dsc.toml --record` gave SIGNOFF OPEN with 27 groups passed and one item left, the clock slew at TT (67.8 ps against 60 on 32 register clock pins of lane 12), and on the Vt stage's database (1.17% SLVT, cell leakage at TT 35.7 uW from 187.4) `signoff run signoff/dsc_vt.toml --record` gave SIGNOFF OPEN with the same item. Run 024 (commit 0400a85) moved the far leaf buffers to their registers in the clock-tree stage and reran the flow from the tree: on its final database sign-off found the clock slew passing, and one new miss, 20 scan-enable pins over the 0.32 ns slew limit at FF (worst 0.3364 ns), listed in signoff/pending with its cause. Run 024's databases were lost with its machine before the Vt level was signed off, so the committed flow has no complete final database yet; run 025 rebuilt it from synthesis to the detailed route (0 markers) and stopped before the ECO stage. The block is therefore not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair and extends the VSS M7 strap ends past their V7 cuts, the Vt repair stage (port register clocks, setup with R14's buses, and the drivers of slew misses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Slew at FF: 20 scan-enable pins of register tables over 0.32 ns, worst 0.3364 ns (sign-off's electrical group, run 024; listed in signoff/pending for both levels). The ECO stage repairs slew with a 10% margin on the wires before it reroutes every signal net, and these marginal nets come out of the reroute longer (run 022 saw the same). The Vt repair stage now moves the driver of each net with a slew or load miss to SLVT, which moves no wire; it has not yet run on a full final database (run 025).
+- Slew at FF: 20 scan-enable pins of register tables over 0.32 ns, worst 0.3364 ns (sign-off's electrical group, run 024; listed in signoff/pending for both levels). The ECO stage repairs slew with a 10% margin on the wires before it reroutes every signal net, and these marginal nets come out of the reroute longer (run 022 saw the same). The Vt repair stage now moves the driver of each net with a slew or load miss to SLVT, which moves no wire; a trial on run 025's detailed route cleared 5 misses on two nets with two swaps, and it has not yet run on a final database.
 - The committed flow has no complete final database: run 024's was lost with its machine, and run 023's came from the clock-tree stage before the leaf centring.
 - Register clock insertion spreads by 62.7 ps at SS on the routed wires (late arrivals), against the aim of about 60 ps. The requantizer's gated branch (2,891 registers, six levels) and the coarse balance between gated branches set it (run 018's record).
 - The hand-off Liberty models carry the block's OCV (a late and an early model for each corner, flow/model_ocv.py); `make views` wrote every view from run 023's Vt database (the LEF check passed: 1,265 reserved M7 tracks free, 270 pin shapes clear), and the port-timing check (scripts/check_port_timing.tcl) failed on them on outputs, worst 13.9 ps at SS (`desc_valid`) and 5.8 ps at FF. The cause: on a routed block the model gives each output pin its internal wire capacitance (4.1 fF on `desc_valid`), which a timing tool adds to the load, while each clock-to-output table was anchored at the SDC load alone. Each table is now anchored at the SDC load plus the pin's own capacitance; on run 023's models, rewritten in a trial folder, the check's worst difference fell to 0.01 ps at SS and at FF (490 figures each, commit 9c95b7f). No full run has written the views since. `make views` is now keyed on its inputs like a stage, so `make port-timing` reads the views without writing them again.
