@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place stitch cts groute route eco vt-repair final flow-ci check-floorplan
+.PHONY: synth floorplan scan pdn place stitch cts groute repair route vt-repair final flow-ci check-floorplan
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
@@ -63,20 +63,20 @@ groute: cts
 	$(call stage,5_1_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb,\
 	  $(OPENROAD) flow/groute.tcl)
 
-route: groute
-	$(call stage,5_2_droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_groute.odb,\
-	  $(OPENROAD) flow/droute.tcl)
+repair: groute
+	$(call stage,5_2_repair,flow/repair.tcl flow/strap_ends.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_groute.odb,\
+	  $(OPENROAD) flow/repair.tcl)
 
-eco: route
-	$(call stage,5_3_eco,flow/eco.tcl flow/strap_ends.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_droute.odb,\
-	  $(OPENROAD) flow/eco.tcl)
+route: repair
+	$(call stage,5_3_droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_repair.odb,\
+	  $(OPENROAD) flow/droute.tcl)
 
 # repair by Vt swaps that move no wire: clocks of registers on port paths, and setup with buses on the
 # reserved M7 tracks
 BUS_TIMING := flow/flavours.tcl flow/bus_timing.tcl flow/reserved_buses.tcl scripts/reserved_track_timing.tcl
 
-vt-repair: eco
-	$(call stage,5_4_vt_repair,flow/vt_repair.tcl flow/port_clocks.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_3_eco.odb,\
+vt-repair: route
+	$(call stage,5_4_vt_repair,flow/vt_repair.tcl flow/port_clocks.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_3_droute.odb,\
 	  $(OPENROAD) flow/vt_repair.tcl)
 
 final: vt-repair
@@ -159,7 +159,7 @@ OWN_OPENROAD := openroad -no_init -exit -threads 4
 .PHONY: signoff signoff-full own-checks scan-shift layout-reports
 
 signoff-full: final
-	signoff run signoff/dsc.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/full
+	signoff run signoff/dsc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full
 
 scan-shift: final
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/3_stitch_chains.txt
@@ -189,7 +189,7 @@ vt: final
 	  $(OPENROAD) flow/vt.tcl)
 
 signoff-vt: vt
-	signoff run signoff/dsc_vt.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/vt
+	signoff run signoff/dsc_vt.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vt
 
 vt-reports: vt
 	ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/check_m7_reserved.tcl
@@ -202,15 +202,11 @@ port-timing: views
 	CORNER=slow $(OWN_OPENROAD) scripts/check_port_timing.tcl
 	CORNER=fast $(OWN_OPENROAD) scripts/check_port_timing.tcl
 
-# every part runs, and the target fails when any of them did
-signoff: vt
-	@status=0; \
-	$(MAKE) signoff-full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-vt || status=1; \
-	$(MAKE) -k vt-reports || status=1; \
-	$(MAKE) port-timing || status=1; \
-	exit $$status
+# every part runs, and the target fails when any of them did (-k). The parts run three at a time, so that
+# sign-off of the final database goes on beside the Vt stage; each sign-off run gets half of the cores.
+SIGNOFF_PARTS := signoff-full vt own-checks signoff-vt vt-reports port-timing
+signoff: final
+	$(MAKE) -k -j 3 $(SIGNOFF_PARTS) SIGNOFF_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
 
 # only the flow's stages depend on each other, so make -j runs the flow beside the function checks, and the
 # early sign-off beside stitching and the floorplan check. NUM_CORES and SIGNOFF_CORES split the cores

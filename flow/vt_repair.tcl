@@ -4,18 +4,19 @@ source flow/bus_timing.tcl
 
 # repair by Vt swaps on the routed database
 # A cell that changes to a twin of another flavour keeps its footprint, pins and obstructions, so no wire
-# moves. Three repairs are made so, after the ECO stage's route:
+# moves. Four repairs are made so, after the detailed route:
 # - clock arrival at the registers on port paths: the buffer that clocks a register more than 40 ps after
 #   the mean clock arrival (flow/port_clocks.tcl, at SS and at FF) goes to SLVT, one more than 40 ps before
 #   it to RVT. Sign-off holds these registers within 5% of the period of the mean.
 # - slew and load misses: the driver of the net goes to SLVT.
-# - setup with buses on the reserved M7 tracks: the ECO stage repairs on the block's own wires. R14's split
-#   case (buses switching with early paths and against late ones) costs up to 10 ps of setup at SS on top
-#   of that, and a repair with wider margins would need another full reroute. Each cell on the worst path
+# - hold misses: the data cells of the path go to RVT where setup allows.
+# - setup with buses on the reserved M7 tracks: the stages before the route repair on the block's own wires.
+#   R14's split case (buses switching with early paths and against late ones) costs up to 10 ps of setup at
+#   SS on top of that, and a repair that adds cells would need another detailed route. Each cell on the worst path
 #   of an endpoint under the margin in the split case goes to SLVT, round by round. Swaps that bring a
 #   hold or slew miss go back. The Vt stage later moves to higher Vt every cell whose slack in the same
 #   case allows it.
-set start_odb $flow_dir/5_3_eco.odb
+set start_odb $flow_dir/5_3_droute.odb
 set out_odb $flow_dir/5_4_vt_repair.odb
 set work_dir $flow_dir/work/5_4_vt_repair
 file delete $out_odb
@@ -117,9 +118,9 @@ foreach line $clock_log {
 }
 set after_clocks [corner_slacks]
 
-# slew and load misses that the ECO stage's route leaves: its repair sized the nets on the wires before the
-# reroute of every signal net, and a marginal net (scan enables of the register tables, 0.30 ns at FF) can
-# come out over the limit. The driver of each such net goes to SLVT, which drives the same wire faster; a
+# slew and load misses that the route leaves: the repair stage sized the nets on the global route's estimate,
+# and a marginal net (scan enables of the register tables, 0.30 ns at FF after run 024's reroute) can come
+# out over the limit. The driver of each such net goes to SLVT, which drives the same wire faster; a
 # clock network cell is left alone, since its flavour sets clock arrival. A miss that stays is listed.
 proc net_driver {pin_name} {
   if {![string match */* $pin_name]} {
@@ -159,6 +160,90 @@ dict for {pin _} $start_electrical {
 }
 set start_electrical [electrical_misses]
 puts "vt_repair: [dict size $driver_swaps] drivers of slew or load misses to SLVT, [dict size $start_electrical] misses left"
+
+# hold misses that the route leaves: the repair stage repaired hold on the global route's estimate with a
+# margin of 15 ps, and the route moves hold slack against that estimate. The data cells of the worst path of
+# each endpoint under 0 ps (split case, either corner) that are not RVT yet go to RVT, which is slower and
+# moves no wire. A swap on the path of an endpoint that it brings under the setup margin goes back and is
+# not tried again. An endpoint that stays under 0 ps is listed, and sign-off judges it.
+set hold_swaps {}
+set hold_refused {}
+set hold_log {}
+set setup_before_hold [ends_under max $setup_margin]
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [ends_under min 0]
+  if {![dict size $misses]} break
+  set worst [tcl::mathfunc::min {*}[lmap {pin entry} $misses {lindex $entry 0}]]
+  set batch {}
+  dict for {pin entry} $misses {
+    foreach path_pin [lindex $entry 1] {
+      if {[$path_pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst [$path_pin instance]]
+      set name [$db_inst getName]
+      if {[dict exists $clock_cells $name] || [dict exists $batch $name] || [dict exists $hold_refused $name]} continue
+      set flavour [flavour_of $db_inst]
+      if {![llength $flavour] || [lindex $flavour 1] eq "R"} continue
+      dict set batch $name $flavour
+    }
+  }
+  dict for {name flavour} $batch {
+    lassign $flavour base from
+    set_flavour [$block findInst $name] $base R
+    if {![dict exists $hold_swaps $name]} {
+      dict set hold_swaps $name [list $base $from]
+    }
+  }
+  set back {}
+  dict for {pin entry} [ends_under max $setup_margin] {
+    if {[dict exists $setup_before_hold $pin]} continue
+    foreach path_pin [lindex $entry 1] {
+      if {[$path_pin is_top_level_port]} continue
+      set name [[sta::sta_to_db_inst [$path_pin instance]] getName]
+      if {[dict exists $hold_swaps $name]} {
+        dict set back $name 1
+      }
+    }
+  }
+  dict for {name _} $back {
+    lassign [dict get $hold_swaps $name] base from
+    set_flavour [$block findInst $name] $base $from
+    dict unset hold_swaps $name
+    dict set hold_refused $name 1
+  }
+  set line [format "hold round %d: %d endpoints under 0 ps, worst %.1f ps, %d cells to RVT, %d back for setup" \
+    $round [dict size $misses] $worst [dict size $batch] [dict size $back]]
+  puts "vt_repair: $line"
+  lappend hold_log $line
+  if {![dict size $batch]} break
+}
+# a slower driver may bring a slew or load miss: its swap goes back
+set slew_back {}
+dict for {pin _} [electrical_misses] {
+  if {[dict exists $start_electrical $pin]} continue
+  if {[string match */* $pin]} {
+    set net [get_nets -of_objects [get_pins $pin]]
+  } else {
+    set net [get_nets -of_objects [get_ports $pin]]
+  }
+  foreach other [get_pins -of_objects $net] {
+    set name [[sta::sta_to_db_inst [$other instance]] getName]
+    if {[dict exists $hold_swaps $name]} {
+      dict set slew_back $name 1
+    }
+  }
+}
+dict for {name _} $slew_back {
+  lassign [dict get $hold_swaps $name] base from
+  set_flavour [$block findInst $name] $base $from
+  dict unset hold_swaps $name
+}
+if {[dict size $slew_back]} {
+  lappend hold_log "[dict size $slew_back] swaps back for slew or load"
+}
+set start_electrical [electrical_misses]
+set hold_left [ends_under min 0]
+lappend hold_log "[dict size $hold_swaps] cells to RVT, [dict size $hold_left] endpoints under 0 ps left[expr {[dict size $hold_left] ? ": [lmap {pin entry} $hold_left {format {%s %.1f} $pin [lindex $entry 0]}]" : ""}]"
+puts "vt_repair: [lindex $hold_log end]"
 
 # swaps: every cell of a worst path under the setup margin that is not SLVT yet, the clock network aside
 set swapped {}
@@ -281,6 +366,9 @@ puts $out "drivers of slew or load misses:"
 puts $out [expr {[llength $driver_log] ? [join $driver_log "\n"] : "no miss at the start"}]
 puts $out "[dict size $driver_swaps] drivers to SLVT, [dict size $start_electrical] slew or load misses left[expr {[dict size $start_electrical] ? ": [dict keys $start_electrical]" : ""}]"
 puts $out ""
+puts $out "hold misses after the route:"
+puts $out [join $hold_log "\n"]
+puts $out ""
 puts $out [join $log "\n"]
 puts $out ""
 if {[dict size $unexplained]} {
@@ -308,12 +396,16 @@ foreach name [lsort [dict keys $swapped]] {
   lassign [dict get $swapped $name] base from
   puts $out [format "%-60s %s_%s to SL" $name $base $from]
 }
+foreach name [lsort [dict keys $hold_swaps]] {
+  lassign [dict get $hold_swaps $name] base from
+  puts $out [format "%-60s %s_%s to R (on the path of a hold miss)" $name $base $from]
+}
 foreach name [lsort [dict keys $driver_swaps]] {
   lassign [dict get $driver_swaps $name] base from
   puts $out [format "%-60s %s_%s to SL (driver of a slew or load miss)" $name $base $from]
 }
 close $out
-puts [exec head -[expr {[llength $log] + [llength $clock_log] + [llength $driver_log] + 20}] $report_dir/5_4_vt_repair.rpt]
+puts [exec head -[expr {[llength $log] + [llength $clock_log] + [llength $driver_log] + [llength $hold_log] + 22}] $report_dir/5_4_vt_repair.rpt]
 if {[dict size $left]} {
   puts "WARNING: [dict size $left] endpoints keep negative setup slack in the split case; R14's check judges them"
 }
