@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place stitch cts groute repair route vt-repair final flow-ci check-floorplan
+.PHONY: synth floorplan scan pdn place stitch cts groute repair route eco vt-repair final flow-ci check-floorplan
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
@@ -71,16 +71,20 @@ route: repair
 	$(call stage,5_3_droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_repair.odb,\
 	  $(OPENROAD) flow/droute.tcl)
 
+eco: route
+	$(call stage,5_4_eco,flow/eco.tcl flow/stage_report.tcl flow/strap_ends.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_3_droute.odb,\
+	  $(OPENROAD) flow/eco.tcl)
+
 # repair by Vt swaps that move no wire: clocks of registers on port paths, and setup with buses on the
 # reserved M7 tracks
 BUS_TIMING := flow/flavours.tcl flow/bus_timing.tcl flow/reserved_buses.tcl scripts/reserved_track_timing.tcl
 
-vt-repair: route
-	$(call stage,5_4_vt_repair,flow/vt_repair.tcl flow/port_clocks.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_3_droute.odb,\
+vt-repair: eco
+	$(call stage,5_5_vt_repair,flow/vt_repair.tcl flow/port_clocks.tcl $(BUS_TIMING) $(FLOW_COMMON) $(FLOW_DIR)/5_4_eco.odb,\
 	  $(OPENROAD) flow/vt_repair.tcl)
 
 final: vt-repair
-	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_4_vt_repair.odb,\
+	$(call stage,6_final,flow/final.tcl flow/stream.sh flow/picture_final.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_5_vt_repair.odb,\
 	  $(OPENROAD) flow/final.tcl && flow/stream.sh && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_final.tcl)
 
 # hand-off views
@@ -121,6 +125,8 @@ flow-ci: stitch-ci
 
 SIGNOFF_DIR := build/signoff
 SIGNOFF_CORES ?= $(NUM_CORES)
+# flags of the full sign-off runs of both levels, such as --record or --release
+SIGNOFF_FLAGS ?=
 CASES_COPY := build/cases
 
 .PHONY: cases cases-check test-model bench reset-check signoff-function signoff-early ci
@@ -159,7 +165,7 @@ OWN_OPENROAD := openroad -no_init -exit -threads 4
 .PHONY: signoff signoff-full own-checks scan-shift layout-reports
 
 signoff-full: final
-	signoff run signoff/dsc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full
+	signoff run signoff/dsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 
 scan-shift: final
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/3_stitch_chains.txt
@@ -189,7 +195,7 @@ vt: final
 	  $(OPENROAD) flow/vt.tcl)
 
 signoff-vt: vt
-	signoff run signoff/dsc_vt.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/vt
+	signoff run signoff/dsc_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/vt
 
 vt-reports: vt
 	ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/check_m7_reserved.tcl

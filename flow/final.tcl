@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $flow_dir/5_4_vt_repair.odb
+read_db $flow_dir/5_5_vt_repair.odb
 set block [ord::get_db_block]
 
 # fill

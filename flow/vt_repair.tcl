@@ -4,7 +4,7 @@ source flow/bus_timing.tcl
 
 # repair by Vt swaps on the routed database
 # A cell that changes to a twin of another flavour keeps its footprint, pins and obstructions, so no wire
-# moves. Four repairs are made so, after the detailed route:
+# moves. Four repairs are made so, after the ECO stage's route:
 # - clock arrival at the registers on port paths: the buffer that clocks a register more than 40 ps after
 #   the mean clock arrival (flow/port_clocks.tcl, at SS and at FF) goes to SLVT, one more than 40 ps before
 #   it to RVT. Sign-off holds these registers within 5% of the period of the mean.
@@ -16,9 +16,9 @@ source flow/bus_timing.tcl
 #   of an endpoint under the margin in the split case goes to SLVT, round by round. Swaps that bring a
 #   hold or slew miss go back. The Vt stage later moves to higher Vt every cell whose slack in the same
 #   case allows it.
-set start_odb $flow_dir/5_3_droute.odb
-set out_odb $flow_dir/5_4_vt_repair.odb
-set work_dir $flow_dir/work/5_4_vt_repair
+set start_odb $flow_dir/5_4_eco.odb
+set out_odb $flow_dir/5_5_vt_repair.odb
+set work_dir $flow_dir/work/5_5_vt_repair
 file delete $out_odb
 
 # margins in the split case
@@ -118,9 +118,9 @@ foreach line $clock_log {
 }
 set after_clocks [corner_slacks]
 
-# slew and load misses that the route leaves: the repair stage sized the nets on the global route's estimate,
-# and a marginal net (scan enables of the register tables, 0.30 ns at FF after run 024's reroute) can come
-# out over the limit. The driver of each such net goes to SLVT, which drives the same wire faster; a
+# slew and load misses that the route leaves: the ECO stage sized the nets on the wires before its reroute
+# of every signal net, and a marginal net (scan enables of the register tables, 0.3364 ns at FF after run
+# 024's reroute) can come out over the limit. The driver of each such net goes to SLVT, which drives the same wire faster; a
 # clock network cell is left alone, since its flavour sets clock arrival. A miss that stays is listed.
 proc net_driver {pin_name} {
   if {![string match */* $pin_name]} {
@@ -161,8 +161,8 @@ dict for {pin _} $start_electrical {
 set start_electrical [electrical_misses]
 puts "vt_repair: [dict size $driver_swaps] drivers of slew or load misses to SLVT, [dict size $start_electrical] misses left"
 
-# hold misses that the route leaves: the repair stage repaired hold on the global route's estimate with a
-# margin of 15 ps, and the route moves hold slack against that estimate. The data cells of the worst path of
+# hold misses that the route leaves: the ECO stage repaired hold on the extracted wires with a margin of
+# 15 ps, and its reroute moves hold slack against them. The data cells of the worst path of
 # each endpoint under 0 ps (split case, either corner) that are not RVT yet go to RVT, which is slower and
 # moves no wire. A swap on the path of an endpoint that it brings under the setup margin goes back and is
 # not tried again. An endpoint that stays under 0 ps is listed, and sign-off judges it.
@@ -354,7 +354,7 @@ set left [ends_under max 0]
 set short [ends_under max $setup_margin]
 
 # report
-set out [open $report_dir/5_4_vt_repair.rpt w]
+set out [open $report_dir/5_5_vt_repair.rpt w]
 puts $out "repair by Vt swaps on $start_odb"
 puts $out "timing: split case (coupling to the buses 0 times early, twice late), SS and FF, scan_en free"
 puts $out "margins: setup $setup_margin ps, hold $hold_margin ps (an endpoint under it may lose 0.1 ps)"
@@ -405,7 +405,7 @@ foreach name [lsort [dict keys $driver_swaps]] {
   puts $out [format "%-60s %s_%s to SL (driver of a slew or load miss)" $name $base $from]
 }
 close $out
-puts [exec head -[expr {[llength $log] + [llength $clock_log] + [llength $driver_log] + [llength $hold_log] + 22}] $report_dir/5_4_vt_repair.rpt]
+puts [exec head -[expr {[llength $log] + [llength $clock_log] + [llength $driver_log] + [llength $hold_log] + 22}] $report_dir/5_5_vt_repair.rpt]
 if {[dict size $left]} {
   puts "WARNING: [dict size $left] endpoints keep negative setup slack in the split case; R14's check judges them"
 }
@@ -415,4 +415,4 @@ if {$removed != [llength $buses]} {
   stage_fail "$removed bus nets removed of [llength $buses]"
 }
 write_db $out_odb
-puts "STAGE DONE: 5_4_vt_repair"
+puts "STAGE DONE: 5_5_vt_repair"

@@ -1,0 +1,306 @@
+source flow/common.tcl
+source flow/strap_ends.tcl
+source flow/stage_report.tcl
+
+proc elapsed {step start} {
+  set seconds [expr {[clock seconds] - $start}]
+  puts [format "eco: %s took %d:%02d" $step [expr {$seconds / 60}] [expr {$seconds % 60}]]
+}
+
+# extraction in a session of its own, read at both corners
+proc extract {odb spef} {
+  set start [clock seconds]
+  file delete $spef
+  if {[catch {exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit -threads 1 flow/extract.tcl >@ stdout 2>@ stderr}]
+      || ![file exists $spef] || [file size $spef] == 0} {
+    stage_fail "no parasitics extracted from $odb"
+  }
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+  elapsed "extraction of $odb" $start
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc route_markers {block} {
+  set markers {}
+  set pending {}
+  foreach category [$block getMarkerCategories] {
+    lappend pending [list [$category getName] $category]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry top category
+    foreach sub [$category getMarkerCategories] {
+      lappend pending [list $top $sub]
+    }
+    foreach marker [$category getMarkers] {
+      set box [$marker getBBox]
+      set layer [$marker getTechLayer]
+      set type "$top [$category getName] [expr {$layer eq "NULL" ? "-" : [$layer getName]}]"
+      lappend markers [list $type [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $markers
+}
+
+read_db $flow_dir/5_3_droute.odb
+read_corner_libs
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+# scan_en is left free so that hold repair sees the shift paths. It changes only between slow shift
+# cycles, so its setup at the functional period is left out here.
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing on the routed wires
+set start [clock seconds]
+extract $flow_dir/5_3_droute.odb $flow_dir/5_3_droute.spef
+set before_figures [report_stage 5_4_eco_before]
+set input_markers [route_markers $block]
+elapsed "timing before repair" $start
+
+# cells and connections before repair
+set start [clock seconds]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# repair
+# buses on the reserved M7 tracks cost up to 9 ps of setup and 10 ps of hold, hence margins of 12 and 15 ps.
+# Slew and load take a margin of 20%: with 10%, the scan enables of register tables came out of the reroute
+# up to 5% over the limit (run 024, 0.3364 ns at FF against 0.32).
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 12 -skip_pin_swap
+repair_timing -hold -hold_margin 15 -setup_margin 12 -max_buffer_percent 10
+elapsed "repair" $start
+
+# placement of new and resized cells
+# every cell that repair left alone is locked, so that detailed placement moves none of them
+set start [clock seconds]
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# nets routed again
+# a net is rerouted when its pins changed or a cell on it changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+check_supplies
+elapsed "placement and global route" $start
+
+# every other signal wire is destroyed too, and the guides kept, so that the router treats no wire as fixed.
+# Runs 018 and 019 routed only the changed nets (and, in 019, both nets of each marker in two more rounds):
+# each route stopped at the same 369 M2 shorts and spacing markers beside new hold buffers, where an
+# unchanged net's M2 wire runs over the new cell's output pin.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: the wires of $destroyed more nets destroyed, their guides kept"
+
+# the grid's VSS M7 straps end 4 nm past their outermost V7 cut (see flow/strap_ends.tcl); the router
+# sees the longer ends before it routes
+set dbu [$block getDbUnitsPerMicron]
+puts "eco: [extend_strap_ends $block M7 V7 [expr {round(0.011 * $dbu)}]] M7 strap ends extended to 11 nm past their V7 cuts"
+
+# detailed route of the changed nets
+# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. That
+# net's wires are destroyed too and the route starts again.
+proc route_changed_nets {block report_dir} {
+  set start [clock seconds]
+  set attempt 0
+  while 1 {
+    incr attempt
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -verbose 1]} message]
+    set pass 0
+    foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
+      puts "eco: route $attempt pass $pass markers $count"
+      incr pass
+    }
+    if {!$failed} break
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
+    if {![llength $pins] || $attempt == 4} {
+      stage_fail "detailed route failed: $message"
+    }
+    foreach pin $pins {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        stage_fail "detailed route failed on $pin, which is on no net"
+      }
+      set net [$term getNet]
+      puts "eco: $pin has no access point, so [$net getName] is routed again"
+      destroy_wire $net
+    }
+  }
+  elapsed "detailed route" $start
+}
+
+proc destroy_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# markers that were not in the input
+proc new_markers {block input_markers} {
+  set found {}
+  foreach marker [route_markers $block] {
+    lassign $marker type x0 y0 x1 y1
+    set known 0
+    foreach old $input_markers {
+      lassign $old old_type a0 b0 a1 b1
+      if {$old_type eq $type && $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        set known 1
+        break
+      }
+    }
+    if {!$known} {
+      lappend found $marker
+    }
+  }
+  return $found
+}
+
+# nets that the router's report names at the given markers
+proc marker_nets {block report markers} {
+  set dbu [$block getDbUnitsPerMicron]
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set nets {}
+  foreach {entry sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    set hit 0
+    foreach marker $markers {
+      lassign $marker type a0 b0 a1 b1
+      if {[lindex $type end] eq $layer && [lindex $box 0] <= $a1 && $a0 <= [lindex $box 2] \
+          && [lindex $box 1] <= $b1 && $b0 <= [lindex $box 3]} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} continue
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        stage_fail "the router's report names net $name, which is not in the design"
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# The router treats the wires of nets that were not rerouted as fixed, so a marker between a changed
+# net and such a wire stays (run 018 ended with 369 M2 shorts so). Both nets of every new marker are
+# routed again, for at most three rounds.
+set round 0
+while 1 {
+  incr round
+  route_changed_nets $block $report_dir
+  set new_markers [new_markers $block $input_markers]
+  puts "eco: round $round left [llength $new_markers] new markers"
+  if {![llength $new_markers] || $round == 3} break
+  set nets [marker_nets $block $report_dir/5_4_eco_drc.rpt $new_markers]
+  if {![llength $nets]} {
+    stage_fail "the router's report names no net at the [llength $new_markers] new markers"
+  }
+  foreach net $nets {
+    destroy_wire $net
+  }
+  puts "eco: [llength $nets] nets at those markers routed again"
+}
+if {[llength $new_markers]} {
+  write_db $flow_dir/5_4_eco_markers.odb
+  stage_fail "the router left [llength $new_markers] new markers, for example [lindex $new_markers 0] (see $report_dir/5_4_eco_drc.rpt)"
+}
+
+# timing after the repair
+set start [clock seconds]
+write_db $flow_dir/5_4_eco_unchecked.odb
+extract $flow_dir/5_4_eco_unchecked.odb $flow_dir/5_4_eco.spef
+set after_figures [report_stage 5_4_eco]
+report_endpoint_summary 50 $report_dir/5_4_eco_endpoints.rpt
+elapsed "timing after repair" $start
+
+# pins still over their slew or capacitance limit are left to sign-off's electrical check, which judges
+# them; the stage keeps its routed database rather than discarding two hours of routing
+set electrical 0
+foreach scene {slow fast} {
+  incr electrical [dict get $after_figures $scene electrical]
+}
+if {$electrical} {
+  puts "eco: WARNING $electrical slew or capacitance violations remain (see $report_dir/5_4_eco_electrical_*.rpt)"
+}
+file rename -force $flow_dir/5_4_eco_unchecked.odb $flow_dir/5_4_eco.odb
+puts "STAGE DONE: 5_4_eco"

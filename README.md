@@ -54,7 +54,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, one detailed route without a pass limit, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
 - Slew at FF: 20 scan-enable pins of register tables over 0.32 ns, worst 0.3364 ns (sign-off's electrical group, run 024; listed in signoff/pending for both levels). The ECO stage repairs slew with a 10% margin on the wires before it reroutes every signal net, and these marginal nets come out of the reroute longer (run 022 saw the same). The Vt repair stage now moves the driver of each net with a slew or load miss to SLVT, which moves no wire; a trial on run 025's detailed route cleared 5 misses on two nets with two swaps, and it has not yet run on a final database.
@@ -76,12 +76,13 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 | `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through global placement in build/ci with the chains stitched on that placement, the floorplan and scan chain check, and `signoff run --early` on the globally placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=4`, with the flow beside the sign-off runs |
 | `make bench` | the twelve bench runs in Verilator, outside sign-off |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
-| `make final` | the stages after placement: scan stitching, clock tree, global route, the repair stage, detailed route, the Vt repair stage, fill, GDS and the routed picture |
+| `make final` | the stages after placement: scan stitching, clock tree, global route, the repair stage, detailed route, the ECO stage, the Vt repair stage, fill, GDS and the routed picture |
 | `make signoff` | rebuilds the design to GDS and through the Vt stage, runs `signoff run` on `signoff/dsc.toml` and `signoff/dsc_vt.toml` in full and the project's own checks (scan shift through every chain, four-state reset, utilization, clock insertion and skew, reserved M7 tracks, R14's bus-loaded timing, Vt mix, leakage at TT), writes the hand-off views from the Vt database and compares their Liberty port timing with the block's own; the parts run three at a time, and the target fails when any of them fails |
 | `make views` | hand-off views of the Vt stage's database in build/views: GDS, LEF with the reserved M7 tracks open, Liberty (a late and an early model) and SPEF at SS and FF, scan netlist, the SDC of each mode, and the bus-loaded SPEF and Liberty |
 | `make port-timing` | the hand-off models' port timing against the block's own at SS and FF |
 | `make repair` | the repair stage on the global route: slew and load with 10% margin, hold with 15 ps, on the global route's parasitics, before the detailed route (`make route`) |
-| `make vt-repair` | the Vt repair stage on the detailed route's extracted wires: the clock buffers of registers on port paths far from the mean clock arrival, the drivers of slew misses, hold misses, then setup with buses on the reserved M7 tracks, by swaps to twins of another flavour that move no wire |
+| `make eco` | the ECO stage on the detailed route: repair on extracted parasitics (slew and load with 20% margin, setup 12 ps, hold 15 ps), then every signal net rerouted from its guides |
+| `make vt-repair` | the Vt repair stage on the ECO stage's extracted wires: the clock buffers of registers on port paths far from the mean clock arrival, the drivers of slew misses, hold misses, then setup with buses on the reserved M7 tracks, by swaps to twins of another flavour that move no wire |
 | `make vt` | the Vt stage on the final database |
 | `make cases` | writes tests/cases from model/gen_cases.py |
 
