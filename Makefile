@@ -125,7 +125,7 @@ flow-ci: stitch-ci
 
 SIGNOFF_DIR := build/signoff
 SIGNOFF_CORES ?= $(NUM_CORES)
-# flags of the full sign-off runs of both levels, such as --record or --release
+# flags of the full sign-off runs of both levels: --record, or --release once a run has recorded its figures
 SIGNOFF_FLAGS ?=
 CASES_COPY := build/cases
 

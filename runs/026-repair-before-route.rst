@@ -1,0 +1,58 @@
+026: repair with route margins before the detailed route, the ECO stage after it, from an empty build
+======================================================================================================
+
+Run 026 rebuilt the flow from synthesis with build/ empty on a new machine, at 14 threads (``make final NUM_CORES=14``; synthesis ran in a first invocation at 12 threads, which was stopped after it, and the rest restarted at 14). It tried one change to the flow's structure, rejected part of it on the stage's own figures, and ended with the flow as committed in ae7e5a1: global route, a new repair stage on the global route's estimate (5_2_repair), one detailed route (5_3_droute), the ECO stage on the extracted wires with every signal net rerouted (5_4_eco), the Vt repair stage (5_5_vt_repair) and the final stage. ``make signoff NUM_CORES=14 SIGNOFF_FLAGS="--release --record"`` then ran on that final database; its figures follow below.
+
+Why
+---
+
+Runs 024 and 025 lost their databases with their machines, and the flow from an empty build took more than a session: about five and a half hours to the final database at 12 threads, then about an hour and a half of sign-off. A release needs ``make signoff`` from an empty build. The idea tried first was to repair with the route's margins before the detailed route, on the global route's estimate, and to drop the ECO stage's second detailed route of every signal net, leaving what the routed wires still miss to the Vt repair stage, whose swaps move no wire (commit 1d90ff8).
+
+Stages
+------
+
+=====================  ===========================================================================
+Stage (commit)         Figures
+=====================  ===========================================================================
+synthesis to stitch    17:52 to 18:19; chains of 1,392 or 1,393 flops
+clock tree             8 leaf buffers of lane 12 moved 42.3 to 59.5 um to the centre of their
+                       registers; 2,000 hold buffers; setup +3.8 ps, hold +7.2 ps after repair
+                       (the same figures as run 024's tree; run 025 at 12 threads had 2,754 hold
+                       buffers)
+global route           repair: setup 427 endpoints to +7.2 ps, 143 hold buffers to +5.0 ps; after
+                       the incremental route of the changed nets setup -9.1 ps at SS, hold -8.2 ps at
+                       FF on the estimate (as run 024)
+repair (5_2_repair)    on the estimate: 6 slew misses (11 buffers), 1,135 hold endpoints (1,133
+                       hold buffers); after: setup -9.1 ps at SS, hold +15.0 ps at FF, 0 slew or load
+                       misses; 45 M7 strap ends extended; 5 min
+detailed route         0 markers after 5 passes (32,951, then down to 0), 64 min 36 s at 14 threads,
+                       34.8 GB peak
+Vt repair without ECO  split case (R14's buses) at the start: setup +1.8 ps at SS, hold -8.7 ps at FF
+(rejected)             on 19 endpoints, 36 slew or load misses; 3 drivers to SLVT left 31 slew misses
+                       (scan enables of lanes 5 and 6 and the requantizer's table 4, driven by
+                       BUFx24 cells already at SLVT); no cell on the hold paths was faster than RVT,
+                       so the new hold step moved none; after: setup +11.7 ps, hold -8.0 ps
+ECO (5_4_eco)          extracted, no buses, before repair: setup +9.2 ps at SS, hold -4.8 ps at FF (8
+                       endpoints), 32 slew or load misses at FF; repair (slew and load 20% margin,
+                       setup 12 ps, hold 15 ps): 24 buffers on 20 slew nets, 1 cell resized, 383 hold
+                       buffers (408 cells, against run 024's 1,285); every signal net rerouted: 0
+                       markers after 6 passes (70 min 36 s, 39.0 GB peak); after: setup +11.4 ps at
+                       SS, hold +5.1 ps at FF, 0 slew or load misses at SS and FF; 82 min in all
+Vt repair (5_5)        split case at the start: setup +2.4 ps at SS, hold +4.1 ps at FF, 4 slew or
+                       load misses, 2 endpoints under the 8 ps setup margin; two requantizer leaf
+                       buffers to SLVT (port registers +47.3 ps at SS and +53.0 ps at FF from the
+                       mean); 1 driver to SLVT, 0 slew misses left; no hold miss; 11 cells to SLVT (4
+                       swaps undone); after: setup +8.3 ps at SS, hold +4.1 ps at FF; 12 min
+final                  21:44; fill, DEF, GDS, picture (runs/pictures/routed-026.png)
+=====================  ===========================================================================
+
+Slack in the table is OpenROAD's on the stage's own parasitics: the global route's estimate up to the repair stage, the extraction (flow/extract.tcl) after the routes, and in the Vt repair stage the split case of R14 (coupling to the buses on the reserved M7 tracks counted 0 times on early paths and twice on late ones) at SS and FF.
+
+What the trial showed
+---------------------
+
+The estimate at global route does not carry the route's hold and slew closely enough to repair on it alone. The repair stage left hold at +15.0 ps at FF on the estimate, and the extracted route read -4.8 ps without buses (-8.7 ps in the split case), a loss of about 20 ps on the worst scan links (into ``u_pw_bank_0.read_data`` and ``pointwise_address_stage[0]``), where the ECO stage's reroute in runs 020 to 025 lost about 10 ps against the wires it had repaired on. The slew misses were long scan-enable nets whose estimate lay under the 10% margin. Neither can be repaired by a Vt swap: the hold paths' data cells were all RVT already, and the slew nets' drivers were BUFx24 at SLVT. The ECO stage with its second route is therefore back (commit 6333335), with the repair stage kept before the first route, where it leaves the ECO stage 408 cells to add instead of 1,285. The ECO stage's slew and load margin is now 20%, since run 024's 10% let the same scan-enable nets come out of the reroute at 0.3364 ns against 0.32; in this run its reroute left none over.
+
+Time from an empty build at 14 threads: synthesis to the detailed route 1 h 55 min, the ECO stage 82 min, the Vt repair and final stages 13 min: about 3 h 30 min to the final database without the rejected attempt.
+
+Known weakness: flow/repair.tcl keeps its own copy of the stage figures that flow/stage_report.tcl now holds for the ECO stage; the repair stage's script was left byte-equal so that this run's databases stay keyed to the committed scripts.
