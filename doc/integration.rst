@@ -8,45 +8,45 @@ Views
 
 ``make views`` writes the views below into ``build/views`` from the database of the Vt stage (``build/flow/7_vt.odb``) and its GDS. ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_DIR`` name another database, layout and folder. Each step runs in an OpenROAD session of its own, with its log in ``logs`` and its intermediate files (the raw abstract, the copy with buses) in ``work``. ``views.log`` records the database, each step's wall time and every view's size, and the script fails when a view is missing or empty. Each timing model is written in a session with only its own corner loaded, because a session with both corners gives the fast model the slow clock-to-output delays and hides hold misses at the top. The kit has one set of extraction rules, so the SS and FF parasitics come from the same extraction.
 
-==========================  ==========================================================================
-View                        How it is made
-==========================  ==========================================================================
-``dsc_top.gds``             copy of the GDS that the flow streamed from the database's DEF with the
-                            kit's cell layouts. The fakeram macros have no layout in the kit, so their
-                            cells are empty.
-``dsc_top.lef``             ``write_abstract_lef -bloat_occupied_layers``, then
-                            ``scripts/lef_obstructions.py``, which cuts every pin out of its layer's
-                            obstruction one pitch all round and leaves each reserved M7 track open
-                            0.048 um on either side. ``scripts/check_lef_tracks.py`` holds the LEF
-                            to the reserved tracks and to the pin shapes of the database.
-``dsc_top.v``               ``write_verilog``, the scan-inserted netlist without tap, filler and
-                            decap cells and without supply pins
-``dsc_top_func.sdc``        ``write_sdc`` after the functional constraints are read with both corners
-                            and the extracted parasitics loaded, so that each port delay names the
-                            register nearest the mean clock arrival as its reference pin
-``dsc_top_shift.sdc``       the same for the scan shift constraints
-``dsc_top_ss.spef``         ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` and the
-                            platform's via resistances, as at sign-off
-``dsc_top_ff.spef``         the same extraction
-``dsc_top_ss.lib``          late model at SS: ``write_timing_model`` with the SS libraries and
-                            ``dsc_top_ss.spef``, from ``dsc_top_func.sdc`` without
-                            ``set_driving_cell``, so that no driver delay is counted into the arcs,
-                            then ``flow/model_ocv.py`` (see below)
-``dsc_top_ss_early.lib``    early model at SS, from the same session
-``dsc_top_ff.lib``          the same at FF
+==============================  ==========================================================================
+View                            How it is made
+==============================  ==========================================================================
+``dsc_top.gds``                 copy of the GDS that the flow streamed from the database's DEF with the
+                                kit's cell layouts. The fakeram macros have no layout in the kit, so their
+                                cells are empty.
+``dsc_top.lef``                 ``write_abstract_lef -bloat_occupied_layers``, then
+                                ``scripts/lef_obstructions.py``, which cuts every pin out of its layer's
+                                obstruction one pitch all round and leaves each reserved M7 track open
+                                0.048 um on either side. ``scripts/check_lef_tracks.py`` holds the LEF
+                                to the reserved tracks and to the pin shapes of the database.
+``dsc_top.v``                   ``write_verilog``, the scan-inserted netlist without tap, filler and
+                                decap cells and without supply pins
+``dsc_top_func.sdc``            ``write_sdc`` after the functional constraints are read with both corners
+                                and the extracted parasitics loaded, so that each port delay names the
+                                register nearest the mean clock arrival as its reference pin
+``dsc_top_shift.sdc``           the same for the scan shift constraints
+``dsc_top_ss.spef``             ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` and the
+                                platform's via resistances, as at sign-off
+``dsc_top_ff.spef``             the same extraction
+``dsc_top_ss.lib``              late model at SS: ``write_timing_model`` with the SS libraries and
+                                ``dsc_top_ss.spef``, from ``dsc_top_func.sdc`` without
+                                ``set_driving_cell``, so that no driver delay is counted into the arcs,
+                                then ``flow/model_ocv.py`` (see below)
+``dsc_top_ss_early.lib``        early model at SS, from the same session
+``dsc_top_ff.lib``              the same at FF
 ``dsc_top_ff_early.lib``
-``buses/dsc_top_ss.spef``   extraction of a copy with a wire on every reserved M7 track over the die
-                            height, coupling kept down to 0.001 fF. The buses' own sections are left
-                            out, and the coupling to them stays listed against their nodes, so a
-                            reader that grounds coupling counts it once.
-``buses/dsc_top_ff.spef``   the same extraction
-``buses/dsc_top_ss.lib``    ``write_timing_model`` on that copy at SS, with the coupling to the buses
-                            counted twice on late paths and not at all on early ones (buses switching
-                            against and with the block's nets), and all other coupling once
+``buses/dsc_top_ss.spef``       extraction of a copy with a wire on every reserved M7 track over the die
+                                height, coupling kept down to 0.001 fF. The buses' own sections are left
+                                out, and the coupling to them stays listed against their nodes, so a
+                                reader that grounds coupling counts it once.
+``buses/dsc_top_ff.spef``       the same extraction
+``buses/dsc_top_ss.lib``        ``write_timing_model`` on that copy at SS, with the coupling to the buses
+                                counted twice on late paths and not at all on early ones (buses switching
+                                against and with the block's nets), and all other coupling once
 ``buses/dsc_top_ss_early.lib``
-``buses/dsc_top_ff.lib``    the same at FF
+``buses/dsc_top_ff.lib``        the same at FF
 ``buses/dsc_top_ff_early.lib``
-==========================  ==========================================================================
+==============================  ==========================================================================
 
 On-chip variation in the models. ``write_timing_model`` sets the constraints' timing derates aside
 while it builds the arcs, and gives each output one clock-to-output table, that of its latest path.
@@ -69,9 +69,10 @@ shares of each model are in ``work/*_shares.txt``.
 On the views of run 023's Vt database, with the tables anchored at the SDC load alone, the check failed on
 outputs: at SS 19 of its 490 figures differed by more than 5 ps (worst ``desc_valid``, 13.9 ps), at FF
 one (``desc_valid``, 5.8 ps); inputs agreed. With the anchor at the SDC load plus the pin's capacitance,
-the same models rewritten in a trial folder agree to 0.01 ps at SS and at FF (490 figures each). No full
-run has written the views since; a top level that uses run 023's views should add 14 ps to its setup and
-10 ps to its hold margin on paths from the block's ``desc_*`` and ``out_*`` outputs.
+the same models rewritten in a trial folder agree to 0.01 ps at SS and at FF (490 figures each). Run 026
+wrote every view from its Vt database with that anchor (``make signoff``), and the check passed: worst
+difference 0.01 ps at SS and at FF over 490 figures each; the LEF check found 1,265 reserved M7 tracks
+free and 270 pin shapes clear. Views of run 023 must not be used.
 
 Pin map
 -------

@@ -113,6 +113,32 @@ Vt stage, sign-off (``func``, run 023)                 +8.7 ps     +37.0 ps    +
 
 Shift mode has the same hold as ``func`` at each corner (the same scan links) and over 4.4 ns of setup.
 
+Run 026 is the current final database, rebuilt from an empty build with the repair stage before the detailed route and the ECO stage after it (see the specification's physical flow), and signed off on both levels with ``--record``:
+
+=========  ================  ================  ===================  ===================
+Flavour    Cells, final      Cells, Vt stage   Leakage at TT,       Leakage at TT,
+           (run 026)         (run 026)         final (run 026)      Vt stage (run 026)
+=========  ================  ================  ===================  ===================
+SLVT       16,645 (15.15%)   1,197 (1.09%)     166.1 uW             12.8 uW
+LVT        8,496 (7.73%)     8,628 (7.85%)     12.1 uW              11.7 uW
+RVT        84,737 (77.12%)   100,053 (91.06%)  8.9 uW               10.5 uW
+cells      109,878           109,878           187.1 uW             35.0 uW
+macros                                         902.3 uW (estimate)  902.3 uW (estimate)
+=========  ================  ================  ===================  ===================
+
+Cell leakage falls from 187.1 to 35.0 uW, by 81%. Slack at each point:
+
+=====================================================  ==========  ==========  ==========  ==========
+Database and timing                                    Setup SS    Hold SS     Setup FF    Hold FF
+=====================================================  ==========  ==========  ==========  ==========
+final, sign-off (``func``, run 026)                    +11.7 ps    +36.5 ps    +170.7 ps   +5.1 ps
+final, R14 split case (scripts/reserved_track_timing)  +8.3 ps     +34.3 ps    +167.3 ps   +4.1 ps
+Vt stage, its own timing (split case, both modes)      +8.0 ps     +34.3 ps    +165.3 ps   +4.1 ps
+Vt stage, sign-off (``func``, run 026)                 +8.7 ps     +36.4 ps    +170.9 ps   +5.0 ps
+=====================================================  ==========  ==========  ==========  ==========
+
+R14's check passed on the Vt database as well. Power on the workload falls from 89.03 to 88.08 mW (sign-off, leakage at TT 1.11 to 0.94 mW with the macros).
+
 Where the limit was met
 -----------------------
 
@@ -152,8 +178,10 @@ Run         What ran                                                         Res
             frozen,lvs``
 021         ``make vt`` with the split-case timing, 8 ps margin; full        SLVT 1.17%; sign-off failed only
             ``signoff run signoff/dsc_vt.toml --record``                     the clocks group
-023         the same on run 023's final database, with the project's        figures above
+023         the same on run 023's final database, with the project's         figures above
             scripts and the full sign-off run
+026         ``make signoff`` from an empty build, both sign-off runs         SLVT 1.09%, 35.0 uW of cells;
+            with ``--record``                                                SIGNOFF PASS on both levels
 ==========  ===============================================================  ==================================
 
 In run 016 a batch whose misses were not cleared after six rounds was undone whole, and every one of its cells was barred from the rest of the step, so the move from LVT to RVT kept only its first batch. Run 017 added the later rounds and lets the cells of an undone batch be tried again.

@@ -56,3 +56,30 @@ The estimate at global route does not carry the route's hold and slew closely en
 Time from an empty build at 14 threads: synthesis to the detailed route 1 h 55 min, the ECO stage 82 min, the Vt repair and final stages 13 min: about 3 h 30 min to the final database without the rejected attempt.
 
 Known weakness: flow/repair.tcl keeps its own copy of the stage figures that flow/stage_report.tcl now holds for the ECO stage; the repair stage's script was left byte-equal so that this run's databases stay keyed to the committed scripts.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS="--release --record"`` started both sign-off runs with both flags, which the command refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``); the Makefile now says so. The rest of the target ran: the Vt stage, the project's checks on both databases, the views and the port-timing check. The two sign-off runs were then started by hand beside it, ``signoff run signoff/dsc.toml -j 7 --record --out build/signoff/full`` (62 min) and ``signoff run signoff/dsc_vt.toml -j 7 --record --out build/signoff/vt-record`` (about 60 min)::
+
+   SIGNOFF PASS dsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dsc_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================  ======================================  ======================================
+Figure (sign-off)      ``dsc``                                 ``dsc_vt``
+=====================  ======================================  ======================================
+setup, func            +11.7 ps SS, +119.3 TT, +170.7 FF       +8.7 ps SS, +119.4 TT, +170.9 FF
+hold, func and shift   +36.5 ps SS, +18.7 TT, +5.1 FF          +36.4 ps SS, +18.7 TT, +5.0 FF
+setup, shift           +4,519.7 ps SS, +4,710.5 FF             +4,512.1 ps SS, +4,708.1 FF
+clock                  latency 402.2 ps at SS, skew 84.6 ps,   the same
+                       slew 51.9 ps at TT, port skew 42.1 ps
+IR drop                0.83% (5.84 mV)                         0.83% (5.81 mV)
+power                  89.03 mW (leakage 1.11 mW at TT)        88.08 mW (leakage 0.94 mW)
+wire length            542,320 um                              the same (0 nets rerouted)
+=====================  ======================================  ======================================
+
+DRC passed in 90 of the die's 450 windows; LVS, routing (0 opens, 0 shorts, 0 rule violations), electrical, bench (15 of 15), gatesim (24 of 24), mutants (93.3%, control 90.0%), coverage, equivalence and the die-area goal passed. The frozen group of ``dsc_vt`` passed 16 of 16 items (21,202 cells changed flavour, none added, moved or removed).
+
+Own checks (``make signoff``, same run): scan shift through all 8 chains (1,521 cycles) passed; the four-state reset simulation passed; 0 shapes on reserved M7 tracks on both databases (96,754 shapes); utilization 53.78% (109,878 cells, 14,336.1 um2); R14 (scripts/reserved_track_timing.sh) passed on the final database, worst setup +8.3 ps at SS and worst hold +4.1 ps at FF, both in the split case (+9.9 and +5.5 without buses), and passed on the Vt database; Vt mix 15.15% SLVT, 7.73% LVT, 77.12% RVT on the final database and 1.09%, 7.85%, 91.06% after the Vt stage; cell leakage at TT 187.1 uW (SLVT 166.1) before and 35.0 uW after (macros 902.3 uW from their typical view, an estimate); clock insertion at SS 253.8 to 358.8 ps (mean 324.9), late spread 62.7 ps, at FF 151.2 to 212.5 ps (mean 192.2); the port-timing check of the hand-off models passed, worst difference 0.01 ps at SS and at FF over 490 figures each.
+
+``signoff run --release`` has not run on either level.
