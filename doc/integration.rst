@@ -1,7 +1,7 @@
 Jeonju-DSC integration notes
 ============================
 
-Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification.
+Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.0 hands over the views of run 026's Vt database, which ``signoff run --release`` judged on both levels in run 027 with SIGNOFF PASS; ``make signoff`` on the release commit writes them again from an empty build.
 
 Views
 -----
@@ -104,7 +104,7 @@ The stream buses take every eighth M4 track, so the top level has seven free tra
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 023 the register and macro clock pins see 253.8 to 358.8 ps of insertion at SS (mean 324.9 ps) and 151.2 to 212.5 ps at FF (mean 192.2 ps), extracted; the Vt stage keeps every clock network cell, so these stand for its database too. The registers on port paths lie within 41.8 ps of the mean clock arrival at FF, 35.6 ps at TT and 29.1 ps at SS (sign-off's measure, run 023). The clock slew at TT reached 67.8 ps on 32 register clock pins of lane 12 in run 023, over the 60 ps limit; with the leaf buffers centred on their registers in the clock-tree stage it passed in run 024, whose insertion figures were not kept. The models of the final database give the figures to balance against.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 026, with the routed wires extracted (scripts/report_clock.tcl, run 027), the register and macro clock pins see 387.0 to 479.6 ps of late insertion at SS (mean 431.6 ps; 332.6 ps earliest with the 5% early derate) and 237.7 to 320.8 ps at FF (mean 266.3 ps; 206.0 ps earliest with the derate). The seven SRAM clock pins see 435.6 to 458.1 ps at SS. The Vt stage keeps every clock network cell and wire, so these stand for its database too. The figures that earlier versions of these notes gave (253.8 to 358.8 ps at SS) were computed without wire delay and must not be used. The registers on port paths lie within 42.1 ps of the mean clock arrival (sign-off's port skew on run 026, against its limit of 45.45 ps, 5% of the period). The clock slew at TT reached 67.8 ps on 32 register clock pins of lane 12 in run 023, over the 60 ps limit; with the leaf buffers centred on their registers in the clock-tree stage it passed in run 024 and in run 026 (51.9 ps). The models of the final database give the figures to balance against.
 
 ``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
 

@@ -116,3 +116,8 @@ CI
 --
 
 CI now takes the flow through global placement only (flow/place_ci.tcl in build/ci), stitches the chains on that placement, and runs the floorplan and chain check and ``signoff run --early`` there. ``.ci/run`` on a clean clone of commit b25c4dc passed in 27 min 24 s (from 38 min 30 s), with this run's placement and clock tree using the same machine at the time. The early run's sdc check took 395 s of it at two cores, so the sign-off runs now get four.
+
+Correction (run 027)
+--------------------
+
+The clock figures that ``scripts/report_clock.tcl`` gave on routed databases in this record carry no wire delay (its figures on placed databases, from estimated parasitics, do): the script ran ``extract_parasitics``, which fills the database's RC network only, and did not write the result as SPEF and read it back, so timing saw pin capacitance alone. This run's database was not kept, so its figures with the wires are not known. On run 026's final database the script with the wires read back gives 387.0 to 479.6 ps of late insertion at SS and a late spread of 92.6 ps (run 027's record).

@@ -107,3 +107,8 @@ Clock
 -----
 
 scripts/report_clock.tcl on the final database at SS: register and macro clock pins from 253.8 to 358.8 ps (mean 324.9 ps), global skew 105.0 ps with OCV, late spread 62.7 ps, the same as run 018's routed database to the tenth of a picosecond; launch-to-capture skew on the worst setup paths -66.8 to -30.8 ps, on the worst hold paths +73.0 to +100.1 ps. At FF: 151.2 to 212.5 ps (mean 192.2 ps), global skew 61.3 ps, late spread 38.7 ps. The top level balances against these figures (integration notes).
+
+Correction (run 027)
+--------------------
+
+The clock figures that ``scripts/report_clock.tcl`` gave on routed databases in this record carry no wire delay (its figures on placed databases, from estimated parasitics, do): the script ran ``extract_parasitics``, which fills the database's RC network only, and did not write the result as SPEF and read it back, so timing saw pin capacitance alone. This run's database was not kept, so its figures with the wires are not known. On run 026's final database the script with the wires read back gives 387.0 to 479.6 ps of late insertion at SS and a late spread of 92.6 ps (run 027's record).

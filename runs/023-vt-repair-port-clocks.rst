@@ -82,3 +82,8 @@ Views and port timing
    check_port_timing: 1 failures, see build/port_timing/views/fast/port_timing.rpt
 
 The check lists model slack less block slack above 2 ps and fails above 5 ps. Every failure is an output: at SS ``desc_valid`` (late model 13.9 ps under the block for setup, early model 9.6 ps over it for hold), six ``desc_data`` bits (up to 8.3 ps) and ``out_data`` bits (up to 11.7 ps); at FF ``desc_valid`` by 5.8 ps. Inputs agree. On run 018's placed-only trial the same check matched all 490 figures to 0.00 ps, so the cause lies in what the routed wires change between the model's anchoring and the block's own output timing; it is not yet found.
+
+Correction (run 027)
+--------------------
+
+The clock figures that ``scripts/report_clock.tcl`` gave on routed databases in this record carry no wire delay (its figures on placed databases, from estimated parasitics, do): the script ran ``extract_parasitics``, which fills the database's RC network only, and did not write the result as SPEF and read it back, so timing saw pin capacitance alone. This run's database was not kept, so its figures with the wires are not known. On run 026's final database the script with the wires read back gives 387.0 to 479.6 ps of late insertion at SS and a late spread of 92.6 ps (run 027's record).

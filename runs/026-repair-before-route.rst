@@ -83,3 +83,8 @@ DRC passed in 90 of the die's 450 windows; LVS, routing (0 opens, 0 shorts, 0 ru
 Own checks (``make signoff``, same run): scan shift through all 8 chains (1,521 cycles) passed; the four-state reset simulation passed; 0 shapes on reserved M7 tracks on both databases (96,754 shapes); utilization 53.78% (109,878 cells, 14,336.1 um2); R14 (scripts/reserved_track_timing.sh) passed on the final database, worst setup +8.3 ps at SS and worst hold +4.1 ps at FF, both in the split case (+9.9 and +5.5 without buses), and passed on the Vt database; Vt mix 15.15% SLVT, 7.73% LVT, 77.12% RVT on the final database and 1.09%, 7.85%, 91.06% after the Vt stage; cell leakage at TT 187.1 uW (SLVT 166.1) before and 35.0 uW after (macros 902.3 uW from their typical view, an estimate); clock insertion at SS 253.8 to 358.8 ps (mean 324.9), late spread 62.7 ps, at FF 151.2 to 212.5 ps (mean 192.2); the port-timing check of the hand-off models passed, worst difference 0.01 ps at SS and at FF over 490 figures each.
 
 ``signoff run --release`` has not run on either level.
+
+Correction (run 027)
+--------------------
+
+The clock insertion figures above (253.8 to 358.8 ps at SS, late spread 62.7 ps, and 151.2 to 212.5 ps at FF) carry no wire delay: ``scripts/report_clock.tcl`` ran ``extract_parasitics``, which fills the database's RC network only, and did not read the result back as SPEF, so timing saw pin capacitance alone. The same figures on four different routed databases (runs 018, 020, 023 and 026) came from that. With the wires read back, this run's final database gives 387.0 to 479.6 ps of late insertion at SS (mean 431.6 ps), a late spread of 92.6 ps, and 237.7 to 320.8 ps at FF (mean 266.3 ps), late spread 83.1 ps (run 027's record).

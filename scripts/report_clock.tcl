@@ -35,7 +35,14 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
 } elseif {$routed} {
+  # extract_parasitics fills the database's RC network only: timing sees the wires once they are written
+  # as SPEF and read back
+  set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+    report_clock_[pid].spef]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
   set parasitics "extracted from the routed wires"
 } else {
   # clock wires on M5, as the flow estimates them
@@ -46,6 +53,32 @@ if {[info exists ::env(SPEF)]} {
 
 # latency at every register and macro clock pin
 set pins [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]]
+
+# every driver of a net that reaches a clock pin carries parasitics, or the arrivals hold no wire delay
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
+  stage_fail "report_parasitic_annotation printed no count of unannotated drivers"
+}
+set unannotated {}
+# the report escapes the brackets of bus-like instance names, which get_full_name leaves bare
+foreach line [split $annotation "\n"] {
+  if {[regexp {^\s+(\S+)\s*$} $line -> driver]} { dict set unannotated [string map {\\ ""} $driver] 1 }
+}
+set clock_drivers {}
+foreach pin $pins {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set clock_drivers [string map {\\ ""} [get_full_name $driver]] 1
+  }
+}
+set bare {}
+foreach driver [dict keys $clock_drivers] {
+  if {[dict exists $unannotated $driver]} { lappend bare $driver }
+}
+if {[llength $bare]} {
+  stage_fail "[llength $bare] of [dict size $clock_drivers] clock-net drivers have no parasitics, first [lindex $bare 0]"
+}
 set early {}
 set late {}
 set macro_late {}
@@ -77,6 +110,7 @@ file mkdir $report_folder
 set report $report_folder/[file rootname [file tail $odb]]_clock_$corner.rpt
 set out [open $report w]
 puts $out "clock tree of $odb at the $corner corner, parasitics $parasitics"
+puts $out "[dict size $clock_drivers] clock-net drivers, all with parasitics ($unannotated_count unannotated drivers in the design)"
 puts $out "[llength $late] register and macro clock pins"
 puts $out [format "insertion delay  min %.1f  mean %.1f  max %.1f ps" $insertion_min [mean $late] $insertion_max]
 puts $out [format "global skew      %.1f ps (latest late arrival less earliest early arrival)" $skew]
