@@ -1,7 +1,7 @@
 Jeonju-DSC integration notes
 ============================
 
-Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.0 hands over the views of run 026's Vt database, which ``signoff run --release`` judged on both levels in run 027 with SIGNOFF PASS; ``make signoff`` on the release commit writes them again from an empty build.
+Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.0 (tag v1.0) hands over the views of run 026's Vt database, which ``signoff run --release`` judged on both levels with SIGNOFF PASS in runs 027 and 028, and whose port timing run 028 checked against the block's own; ``make signoff`` on the release commit writes them again from an empty build.
 
 Views
 -----

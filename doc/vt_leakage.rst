@@ -86,7 +86,7 @@ macros                                         902.3 uW (estimate)  902.3 uW (es
 
 Cell leakage falls from 186.9 to 34.4 uW, by 82%. Timing with the scan enable free, so that shift hold paths are included: the ECO stage gave the final database setup +7.9 ps at SS and +159.0 ps at FF and hold +37.3 ps at SS and +5.7 ps at FF; after the Vt stage its own timing gives the same setup and SS hold and +9.2 ps of hold at FF. At the start 1 endpoint was under the 12 ps setup margin (the worst one, at SS, which the stage may not make worse) and 115 under the 15 ps hold margin.
 
-Run 023 is the current final database: run 020's routes with the Vt repair stage after the ECO stage (two requantizer clock leaves and 48 data-path cells to SLVT, see the specification's physical flow), and the Vt stage timed with buses on the reserved M7 tracks in the split case and an 8 ps setup margin:
+Run 023 was the final database after run 020: run 020's routes with the Vt repair stage after the ECO stage (two requantizer clock leaves and 48 data-path cells to SLVT, see the specification's physical flow), and the Vt stage timed with buses on the reserved M7 tracks in the split case and an 8 ps setup margin:
 
 =========  ================  ================  ===================  ===================
 Flavour    Cells, final      Cells, Vt stage   Leakage at TT,       Leakage at TT,
@@ -137,7 +137,7 @@ Vt stage, its own timing (split case, both modes)      +8.0 ps     +34.3 ps    +
 Vt stage, sign-off (``func``, run 026)                 +8.7 ps     +36.4 ps    +170.9 ps   +5.0 ps
 =====================================================  ==========  ==========  ==========  ==========
 
-R14's check passed on the Vt database as well. Power on the workload falls from 89.03 to 88.08 mW (sign-off, leakage at TT 1.11 to 0.94 mW with the macros).
+R14's check passed on the Vt database as well. Power on the workload falls from 89.03 to 88.08 mW (sign-off, leakage at TT 1.11 to 0.94 mW with the macros). Release 1.0's run (run 028, ``make signoff`` with ``--release`` on the tagged commit, on the same databases) repeated every figure of this section.
 
 Where the limit was met
 -----------------------

@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025-rebuild-vt-repair-slew,2026-12-22,477ded2,droute,-14.4,-227.2,-5.0,0,0,n/a
 026-repair-before-route,2026-12-22,ae7e5a1,final,11.7,0.0,5.1,0,0,14336
 027-release-clock-report,2026-12-23,83d5dd0,release,11.7,0.0,5.1,0,0,14336
+028-release-1.0,2026-12-23,7292491,release,11.7,0.0,5.1,0,0,14336

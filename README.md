@@ -6,41 +6,41 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, clock tree, global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
 
-**Release 1.0** (the commit tagged v1.0): `signoff run signoff/dsc.toml --release` and `signoff run signoff/dsc_vt.toml --release` gave **SIGNOFF PASS** on both levels, `dsc` with 29 groups passed and `dsc_vt` with 30, nothing open or pending (run 027, on commit 83d5dd0). They judged the databases that run 026 built from an empty build at 14 threads (about 3 h 30 min to the final database) with the flow of commit ae7e5a1, which later commits leave unchanged: `make final` found every stage's inputs unchanged. Run 026's `make signoff` ran the project's own checks on them, all passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing. Open: the register clock spread (92.6 ps at SS against an aim of about 60) and CI's time (25 min against 20); see below.
+**Release 1.0** is commit 7292491, tagged v1.0. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** on both levels, `dsc` with 29 groups passed and `dsc_vt` with 30, nothing open or pending, with every part of the target passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing (run 028, 58 min). It judged the databases that run 026 built from an empty build at 14 threads (about 3 h 30 min to the final database) with the flow of commit ae7e5a1, which the later commits leave unchanged: every stage found its inputs unchanged. The release runs of run 027 (commit 83d5dd0) gave the same verdicts and figures. Open: the register clock spread (92.6 ps at SS against an aim of about 60) and CI's time (over its 20-minute aim); see below.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| setup at SS, func | 909 ps, slack >= 0 | +11.7 ps | run 027 (release), as run 026 |
-| setup at FF, func | slack >= 0 | +170.7 ps (+119.3 ps at TT) | run 027 (release), as run 026 |
-| hold at SS and FF, func | >= 0 | +36.5 ps at SS, +18.7 ps at TT, +5.1 ps at FF | run 027 (release), as run 026 |
-| shift at 10 ns | setup and hold >= 0 | setup +4,520 ps at SS, +4,711 ps at FF; hold as in func | run 027 (release), as run 026 |
-| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +8.7 ps at SS, +170.9 ps at FF; hold +36.4 ps at SS, +5.0 ps at FF; shift as in func | run 027 (release), as run 026 |
-| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +8.3 ps at SS (split case; +9.9 without buses), worst hold +4.1 ps at FF (split case) on the final database; passed on the Vt database too | run 026 (scripts/reserved_track_timing.sh) |
-| throughput (workload) | >= 90% of the bound | 98.3% | run 027 (release) (bench `case=workload`), as run 026 |
-| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | run 027 (release), as run 026 |
-| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 027 (release), as run 026 |
-| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | run 027 (release), as run 026 |
-| equivalence, RTL match | proved | passed | run 027 (release), as run 026 |
-| cells | planned about 100,000 | 111,588 synthesized; 109,878 placed, without taps and fill | runs 008, 026 |
-| utilization | 53% at the start | 52.98% at the start, 53.78% routed | runs 008, 026 |
-| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in runs 026 and 027 |
-| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 026 |
-| reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | run 026 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.15% SLVT, 7.73% LVT, 77.12% RVT on the final database; 1.09% SLVT, 7.85% LVT, 91.06% RVT after the Vt stage | run 026 |
-| leakage at TT | reported | 187.1 uW of cells (SLVT 166.1) on the final database, 35.0 uW after the Vt stage; 902.3 uW of macros (estimate) | run 026 |
-| clock insertion, skew | reported; spread about 60 ps at SS | late arrivals 387.0 to 479.6 ps at SS (mean 431.6), late spread 92.6 ps, global skew 147.0 ps with OCV; 237.7 to 320.8 ps at FF (mean 266.3), late spread 83.1 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 402.2 ps at SS, skew 84.6 ps | run 026's database, clock report of run 027; sign-off run 026 |
-| clock slew at TT | 60 ps at register clock pins | 51.9 ps | run 027 (release), as run 026 |
-| registers at ports | within 5% of the period of the mean clock arrival | 42.1 ps against 45.45 (sign-off's port skew) | run 027 (release), as run 026 |
-| static IR drop | 2% per rail | 0.83% (5.84 mV), worst rail | run 027 (release), as run 026 |
-| DRC | clean | passed, 90 of 450 windows | run 027 (release), as run 026 |
-| LVS | clean | passed | run 027 (release), as run 026 |
-| slew | Liberty limits | passed (0 over at SS and FF); 20 pins over at FF in run 024, before the ECO stage's 20% margin | run 027 (release), as run 026 |
-| routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | run 027 (release), as run 026 |
-| power (workload) | reported | 89.0 mW (88.1 mW after the Vt stage) | run 027 (release), as run 026 |
+| setup at SS, func | 909 ps, slack >= 0 | +11.7 ps | run 028 (release), as run 026 |
+| setup at FF, func | slack >= 0 | +170.7 ps (+119.3 ps at TT) | run 028 (release), as run 026 |
+| hold at SS and FF, func | >= 0 | +36.5 ps at SS, +18.7 ps at TT, +5.1 ps at FF | run 028 (release), as run 026 |
+| shift at 10 ns | setup and hold >= 0 | setup +4,520 ps at SS, +4,711 ps at FF; hold as in func | run 028 (release), as run 026 |
+| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +8.7 ps at SS, +170.9 ps at FF; hold +36.4 ps at SS, +5.0 ps at FF; shift as in func | run 028 (release), as run 026 |
+| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +8.3 ps at SS (split case; +9.9 without buses), worst hold +4.1 ps at FF (split case) on the final database; passed on the Vt database too | run 028 (scripts/reserved_track_timing.sh), as run 026 |
+| throughput (workload) | >= 90% of the bound | 98.3% | run 028 (release; bench `case=workload`), as run 026 |
+| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | run 028 (release), as run 026 |
+| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 028 (release), as run 026 |
+| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | run 028 (release), as run 026 |
+| equivalence, RTL match | proved | passed | run 028 (release), as run 026 |
+| cells | planned about 100,000 | 111,588 synthesized; 109,878 placed, without taps and fill | runs 008, 026, 028 |
+| utilization | 53% at the start | 52.98% at the start, 53.78% routed | runs 008, 026, 028 |
+| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in runs 026 to 028 |
+| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 028, as run 026 |
+| reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | run 028, as run 026 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 15.15% SLVT, 7.73% LVT, 77.12% RVT on the final database; 1.09% SLVT, 7.85% LVT, 91.06% RVT after the Vt stage | run 028, as run 026 |
+| leakage at TT | reported | 187.1 uW of cells (SLVT 166.1) on the final database, 35.0 uW after the Vt stage; 902.3 uW of macros (estimate) | run 028, as run 026 |
+| clock insertion, skew | reported; spread about 60 ps at SS | late arrivals 387.0 to 479.6 ps at SS (mean 431.6), late spread 92.6 ps, global skew 147.0 ps with OCV; 237.7 to 320.8 ps at FF (mean 266.3), late spread 83.1 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 402.2 ps at SS, skew 84.6 ps | run 026's database, scripts/report_clock.tcl in runs 027 and 028; sign-off runs 026 to 028 |
+| clock slew at TT | 60 ps at register clock pins | 51.9 ps | run 028 (release), as run 026 |
+| registers at ports | within 5% of the period of the mean clock arrival | 42.1 ps against 45.45 (sign-off's port skew) | run 028 (release), as run 026 |
+| static IR drop | 2% per rail | 0.83% (5.84 mV), worst rail | run 028 (release), as run 026 |
+| DRC | clean | passed, 90 of 450 windows | run 028 (release), as run 026 |
+| LVS | clean | passed | run 028 (release), as run 026 |
+| slew | Liberty limits | passed (0 over at SS and FF); 20 pins over at FF in run 024, before the ECO stage's 20% margin | run 028 (release), as run 026 |
+| routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | run 028 (release), as run 026 |
+| power (workload) | reported | 89.0 mW (88.1 mW after the Vt stage) | run 028 (release), as run 026 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. Run 026 recorded the sign-off figures of both levels (runs/signoff.csv), and the release run 027 gave the same figures on the same databases. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. Run 026 recorded the sign-off figures of both levels (runs/signoff.csv), and the release runs 027 and 028 gave the same figures on the same databases. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
 
 ## RTL freeze
 
