@@ -60,7 +60,7 @@ Closed: the specification and interface, the reference model and its cases, the 
 
 Open:
 - Register clock insertion spreads by 92.6 ps at SS on the routed wires (late arrivals, scripts/report_clock.tcl on run 026's final database, run 027), against the aim of about 60 ps. What sets it: in the two largest branches (the requantizer's 2,891 gated registers and the 3,956 ungated ones), a few leaf buffers stand 74 to 92 um from the tree buffer that drives them, so that one stage takes 77 to 108 ps where others take about 30; and the first depthwise engine's gated branch arrives early (mean 401.1 ps against 431.6 for all). The spread of 62.7 ps that earlier versions of this file gave was computed without wire delay: the script did not read the extracted wires back into timing (corrected in run 027; the check now fails when a clock net has no parasitics).
-- CI took 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. Synthesis (about 9 min, 7 of them in one ABC call), the power grid (3 min), global placement (8 min) and the early sign-off run (3 min) follow one another; the function checks run beside them.
+- CI took 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at; `.ci/run` on a clean clone of the release commit with an empty HOME, changed only to give the flow ten threads, took 24 min 0 s on a 15-core machine. Synthesis (about 9 min, 7 of them in one ABC call), the power grid (3.5 min), global placement (7 min 50 s) and the early sign-off run (2.5 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
 - flow/repair.tcl repeats the stage figures of flow/stage_report.tcl and, like flow/eco.tcl, the locking of unchanged cells around detailed placement; the stage scripts were left as run 026 ran them, so that its databases stay keyed to the committed scripts, and are to share one copy at the next rebuild.
