@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 026-repair-before-route,2026-12-22,ae7e5a1,final,11.7,0.0,5.1,0,0,14336
 027-release-clock-report,2026-12-23,83d5dd0,release,11.7,0.0,5.1,0,0,14336
 028-release-1.0,2026-12-23,7292491,release,11.7,0.0,5.1,0,0,14336
+029-clock-tree-trials,2026-12-23,04ed071,cts,n/a,n/a,n/a,n/a,n/a,n/a
