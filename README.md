@@ -60,7 +60,7 @@ Closed: the specification and interface, the reference model and its cases, the 
 
 Open:
 - Register clock insertion spreads by 92.6 ps at SS on the routed wires (late arrivals, scripts/report_clock.tcl on run 026's final database, run 027), against the aim of about 60 ps. What sets it: in the two largest branches (the requantizer's 2,891 gated registers and the 3,956 ungated ones), the tree builder sends some leaf buffers to distant tree buffers (67 leaves 27 to 133 um from their driver, run 029), and the latest registers' leaves hang 74 and 92 um from theirs, so that one stage takes 77 to 108 ps where others take about 33; and the first depthwise engine's gated branch arrives early (mean 401.1 ps against 431.6 for all). Nine trials of the clock-tree stage (run 029: the tree builder's level balancing, wire buffering and unbalanced clustering, and moving or reconnecting leaves) gave no narrower spread at that stage's estimate, where run 026's tree gives 101.9 ps. The spread of 62.7 ps that earlier versions of this file gave was computed without wire delay: the script did not read the extracted wires back into timing (corrected in run 027; the check now fails when a clock net has no parasitics).
-- CI took 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at; `.ci/run` on a clean clone of the release commit with an empty HOME, changed only to give the flow ten threads, took 24 min 0 s on a 15-core machine. Synthesis (about 9 min, 7 of them in one ABC call), the power grid (3.5 min), global placement (7 min 50 s) and the early sign-off run (2.5 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
+- CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
 - flow/repair.tcl repeats the stage figures of flow/stage_report.tcl and, like flow/eco.tcl, the locking of unchanged cells around detailed placement; the stage scripts were left as run 026 ran them, so that its databases stay keyed to the committed scripts, and are to share one copy at the next rebuild.
