@@ -1,7 +1,7 @@
 029: clock-tree trials against the register clock spread, judged at the clock-tree stage
 ========================================================================================
 
-Run 029 tried changes to the clock-tree stage on run 026's stitched placement (``build/flow/3_stitch.odb``), each in a build folder of its own outside the flow, to find a well-founded way to the spread of about 60 ps that the specification aims at. No trial entered the flow: the committed clock-tree stage is unchanged, and release 1.0 keeps run 026's tree.
+Run 029 tried twelve changes to the clock-tree stage on run 026's stitched placement (``build/flow/3_stitch.odb``), each in a build folder of its own outside the flow, to find a well-founded way to the spread of about 60 ps that the specification aims at. No trial entered the flow: the committed clock-tree stage is unchanged, and release 1.0 keeps run 026's tree.
 
 Each trial ran ``flow/cts.tcl`` with one change (4 threads, about 7 minutes), then ``scripts/report_clock.tcl`` at SS on its database, with parasitics estimated from placement and clock wires on M5, and a probe that groups the late arrivals by the clock network that drives each register's leaf. On run 026's tree that estimate gives a late spread of 101.9 ps where the routed wires give 92.6 ps (run 027), so it ranks trials but overstates the routed figure by about 10 ps.
 
@@ -46,11 +46,17 @@ Trial   Change to the clock-tree stage                               Late spread
 9       trial 7 with no node taking more loads than the most that    101.9 ps     58 leaves moved; ungated branch latest
         any node of its branch and level had before                               490.2 to 485.0 ps; the requantizer's
                                                                                   latest leaf kept its driver
+11      one BUFx4 inserted at the clock pin of depthwise engine 0's  93.4 ps      that branch moves 48 ps later (457.8 to
+        gate, whose branch has two levels fewer than the                          482.7 ps), more than it needed; lane 12
+        requantizer's                                                             (418.4 ps) is now the earliest and the
+                                                                                  requantizer (511.8 ps) the latest
+13      trials 9 and 11 together                                     93.4 ps      as trial 11, with the ungated branch's
+                                                                                  latest at 485.0 ps; setup +10.2 ps
 ======  ===========================================================  ===========  ==========================================
 
-Setup and hold after the stage's own repair stayed met on the estimate in trials 1 to 9 (worst setup +3.1 to +6.6 ps, hold +6.0 to +7.2 ps). A tenth trial, trials 8 and 9 together, left setup violations that the stage's repair could not remove (-54.5 ps into lane 2 before hold repair), and was stopped.
+Setup and hold after the stage's own repair stayed met on the estimate in trials 1 to 9, 11 and 13 (worst setup +3.1 to +10.2 ps, hold +6.0 to +7.6 ps). Trial 10, trials 8 and 9 together, left setup violations that the stage's repair could not remove (-54.5 ps into lane 2 before hold repair), and was stopped. Trial 12 was to put two buffers at depthwise engine 0's gate; the second was not inserted (``STA-0363: pin 'trialbuf_dw0_a/A' not found``: the first buffer took another name), so it repeated trial 11 and counts for nothing.
 
 What this shows
 ---------------
 
-None of the tree builder's options narrows the spread: balancing levels changes nothing here, buffering long wires and unbalanced clustering widen it. Moving leaves or their drivers helps one branch and hurts another, since each move adds load or wire elsewhere in the same branch. The next attempt should work on the two causes together and judge the whole distribution, not the extremes alone: cluster each large branch's leaves by location before the H-tree assigns them (so that no leaf is sent to a far node), and delay the depthwise engine 0 branch by a buffer above its gate, in the stage's own script, then judge it at the clock-tree stage and at global route before a full run. The figures here are estimates at the clock-tree stage; none was carried to a route.
+None of the tree builder's options narrows the spread: balancing levels changes nothing here, buffering long wires and unbalanced clustering widen it. Moving leaves or their drivers helps one branch and hurts another, since each move adds load or wire elsewhere in the same branch. Delaying the depthwise engine 0 branch at its gate is the one change that narrowed the spread (101.9 to 93.4 ps on the estimate), and with a smaller delay than one BUFx4 (about 25 ps would bring that branch to the others' mean) it would leave lane 12 and the requantizer to set it. The next attempt should put that delay into the stage's script and, for the requantizer, cluster its leaves by location before the H-tree assigns them, so that no leaf is sent to a far node; then judge it at the clock-tree stage and at global route before a full run. The figures here are estimates at the clock-tree stage; none was carried to a route.

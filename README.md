@@ -59,7 +59,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty; run 026's views (GDS, LEF with 1,265 reserved M7 tracks free and 270 pin shapes clear, netlist, both modes' SDC, SPEF and late and early Liberty at SS and FF, and the bus-loaded SPEF and Liberty) pass the port-timing check, worst difference 0.01 ps at SS and FF over 490 figures each. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Register clock insertion spreads by 92.6 ps at SS on the routed wires (late arrivals, scripts/report_clock.tcl on run 026's final database, run 027), against the aim of about 60 ps. What sets it: in the two largest branches (the requantizer's 2,891 gated registers and the 3,956 ungated ones), the tree builder sends some leaf buffers to distant tree buffers (67 leaves 27 to 133 um from their driver, run 029), and the latest registers' leaves hang 74 and 92 um from theirs, so that one stage takes 77 to 108 ps where others take about 33; and the first depthwise engine's gated branch arrives early (mean 401.1 ps against 431.6 for all). Nine trials of the clock-tree stage (run 029: the tree builder's level balancing, wire buffering and unbalanced clustering, and moving or reconnecting leaves) gave no narrower spread at that stage's estimate, where run 026's tree gives 101.9 ps. The spread of 62.7 ps that earlier versions of this file gave was computed without wire delay: the script did not read the extracted wires back into timing (corrected in run 027; the check now fails when a clock net has no parasitics).
+- Register clock insertion spreads by 92.6 ps at SS on the routed wires (late arrivals, scripts/report_clock.tcl on run 026's final database, run 027), against the aim of about 60 ps. What sets it: in the two largest branches (the requantizer's 2,891 gated registers and the 3,956 ungated ones), the tree builder sends some leaf buffers to distant tree buffers (67 leaves 27 to 133 um from their driver, run 029), and the latest registers' leaves hang 74 and 92 um from theirs, so that one stage takes 77 to 108 ps where others take about 33; and the first depthwise engine's gated branch arrives early (mean 401.1 ps against 431.6 for all). Trials of the clock-tree stage (run 029) judged on that stage's estimate, where run 026's tree gives 101.9 ps: the tree builder's level balancing, wire buffering and unbalanced clustering, and moving or reconnecting leaves, gave no narrower spread; one buffer at depthwise engine 0's gate gave 93.4 ps. No trial entered the flow, which would rerun every stage from the clock tree. The spread of 62.7 ps that earlier versions of this file gave was computed without wire delay: the script did not read the extracted wires back into timing (corrected in run 027; the check now fails when a clock net has no parasitics).
 - CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
