@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027-release-clock-report,2026-12-23,83d5dd0,release,11.7,0.0,5.1,0,0,14336
 028-release-1.0,2026-12-23,7292491,release,11.7,0.0,5.1,0,0,14336
 029-clock-tree-trials,2026-12-23,04ed071,cts,n/a,n/a,n/a,n/a,n/a,n/a
+030-rebuild-of-release-1.0,,c894953,signoff,16.8,,10.3,,pass,14386.5
