@@ -42,9 +42,10 @@ R12    low       A 24-bit bias plus 128 full-scale products can exceed the   Bot
 R13    high      After reset the decoder drops the first packet, so a DMA    After every reset the source finishes any cut packet and    the reset runs (each starts with the
                  that starts with the layer descriptor loses it and hangs.   then sends a one-beat null packet, which is dropped; null    null packet); ``case=errors``
                                                                              packets are discarded in every state.
-R14    medium    The flow leaves the reserved M7 tracks empty, but in the    The final database is also extracted with wires on every    not built yet: listed in the floorplan
-                 SoC they carry switching buses, so M7 nets beside them      reserved track, and setup and hold are closed on that       section and in signoff/pending
-                 gain capacitance and crosstalk that sign-off never saw.     copy; the hand-off timing views come from it.
+R14    medium    The flow leaves the reserved M7 tracks empty, but in the    The final database is also extracted with wires on every    ``scripts/reserved_track_timing.sh``
+                 SoC they carry switching buses, so M7 nets beside them      reserved track, and setup and hold are closed on that       on the final and Vt databases, part of
+                 gain capacitance and crosstalk that sign-off never saw.     copy; the hand-off timing views come from it.               ``make signoff``; first run in run 014,
+                                                                                                                                         passed in runs 021, 026 and 028
 R15    high      With a reset of one cycle, ``out_valid`` could rise on the  The handshake registers stay low while ``rst_n`` or the     the ``pulse`` reset runs
                  edge that resets the interior, from an old non-empty FIFO,  reset stage is asserted.
                  and send a stale beat or tile request.

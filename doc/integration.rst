@@ -1,7 +1,7 @@
 Jeonju-DSC integration notes
 ============================
 
-Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.0 (tag v1.0) hands over the views of run 026's Vt database, which ``signoff run --release`` judged on both levels with SIGNOFF PASS in runs 027 and 028, and whose port timing run 028 checked against the block's own; ``make signoff`` on the release commit writes them again from an empty build.
+Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.0 (tag v1.0) hands over the views of run 026's Vt database, which ``signoff run --release`` judged on both levels with SIGNOFF PASS in runs 027 and 028, and whose port timing run 028 checked against the block's own. No run has written them again from an empty build: run 028's ``make signoff`` on the release commit found the inputs of every stage, of the Vt stage and of the views unchanged, and reused run 026's databases and views. A rebuild of the same flow from an empty build gives a different layout, which failed sign-off on port skew (run 030), so only run 026's views belong to release 1.0.
 
 Views
 -----
@@ -141,7 +141,7 @@ The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 89.0 mW at TT on run 023's final database, and the block's own drop there was 0.83% on VDD and 0.99% on VSS, which leaves about 1.0% of the 2% to the levels above.
+The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 89.0 mW at TT on run 026's final database, the release database, and sign-off's static analysis of each rail there (run 028) gave a worst drop of 0.83% (5.84 mV) on VDD and 0.77% (5.38 mV) on VSS. On the Vt database the drops are 0.83% (5.81 mV) and 0.76% (5.35 mV). The worst rail, VDD, leaves 1.17% of the 2% to the levels above. The drop moves with the layout on the same grid: the final databases of runs 020 and 023 read 0.99% (6.91 mV) on VSS, which would leave 1.01%.
 
 Test
 ----

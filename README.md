@@ -33,14 +33,14 @@ The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, 
 | clock insertion, skew | reported; spread about 60 ps at SS | late arrivals 387.0 to 479.6 ps at SS (mean 431.6), late spread 92.6 ps, global skew 147.0 ps with OCV; 237.7 to 320.8 ps at FF (mean 266.3), late spread 83.1 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 402.2 ps at SS, skew 84.6 ps | run 026's database, scripts/report_clock.tcl in runs 027 and 028; sign-off runs 026 to 028 |
 | clock slew at TT | 60 ps at register clock pins | 51.9 ps | run 028 (release), as run 026 |
 | registers at ports | within 5% of the period of the mean clock arrival | 42.1 ps against 45.45 (sign-off's port skew); 47.7 ps in a rebuild from an empty build, which failed | run 028 (release), as run 026; run 030 |
-| static IR drop | 2% per rail | 0.83% (5.84 mV), worst rail | run 028 (release), as run 026 |
+| static IR drop | 2% per rail | VDD 0.83% (5.84 mV), VSS 0.77% (5.38 mV) on the final database, which leaves 1.17% to the levels above; VDD 0.83% (5.81 mV), VSS 0.76% (5.35 mV) on the Vt database; VSS read 0.99% (6.91 mV) on run 020's database with the same grid | run 028 (release; sign-off's log of each rail), as run 027; run 020 |
 | DRC | clean | passed, 90 of 450 windows | run 028 (release), as run 026 |
 | LVS | clean | passed | run 028 (release), as run 026 |
 | slew | Liberty limits | passed (0 over at SS and FF); 20 pins over at FF in run 024, before the ECO stage's 20% margin | run 028 (release), as run 026 |
 | routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | run 028 (release), as run 026 |
 | power (workload) | reported | 89.0 mW (88.1 mW after the Vt stage) | run 028 (release), as run 026 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. Run 026 recorded the sign-off figures of both levels (runs/signoff.csv), and the release runs 027 and 028 gave the same figures on the same databases. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 026 recorded the sign-off figures of both levels (runs/signoff.csv), and the release runs 027 and 028 gave the same figures on the same databases. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
 
 ## RTL freeze
 
