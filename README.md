@@ -23,7 +23,7 @@ The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, 
 | coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 028 (release), as run 026 |
 | mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | run 028 (release), as run 026 |
 | equivalence, RTL match | proved | passed | run 028 (release), as run 026 |
-| cells | planned about 100,000 | 111,588 synthesized; 109,878 placed, without taps and fill | runs 008, 026, 028 |
+| cells | about 50,000 placed in the requirement; about 100,000 in the plan, corrected for 16 lanes after the first synthesis (see Size) | 111,588 synthesized (13,358.5 um2); 109,878 placed, without taps and fill | runs 002, 008, 026, 028 |
 | utilization | 53% at the start | 52.98% at the start, 53.78% routed | runs 008, 026, 028 |
 | outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in runs 026 to 028 |
 | scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 028, as run 026 |
@@ -48,11 +48,32 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 | Item | Value |
 | --- | --- |
-| standard cells, synthesized | 13,206 um2 (14,170.4 um2 with flops counted as scan flops) |
+| standard cells, synthesized | 13,358.5 um2 (14,170.4 um2 with flops counted as scan flops) |
 | macros | 7,174.0 um2 |
 | core at 53% utilization | 238.356 x 169.020 um (40,286.9 um2, 52.98% after rounding) |
 | die at 1.4:1 | 242.676 x 173.340 um, 42,065.5 um2 |
 | west column | the three row buffers (42.0 um tall each) stack in it, 126 um of the 169.020 um core height |
+
+## Size
+
+The requirement estimates about 50,000 placed cells, and the plan first budgeted about 6,000 um2 of cells to match. The requirement accepts 12 to 16 lanes, but the pointwise banks' capacity fixes 16: a bank word holds one pair's weights for eight lanes, a bank has 256 words, and 64 outputs need 64/LANES groups of up to 64 pair words each, so fewer than 16 lanes do not hold a layer's weights (the specification's units section). The first synthesis of the full RTL gave 99,034 cells (run 002), and the plan was corrected to about 100,000: the flops and multipliers of sixteen lanes, two depthwise engines and ten requantization units make most of the difference, and the kept prefix adders most of the later growth (run 008).
+
+By unit, run 026's synthesized netlist against the shares in which the specification's floorplan divides the logic width (control 6,000, depthwise 6,000, each half of the lanes 8,000, and the east band with lanes 8 to 15, the requantizer and the output FIFO 15,000):
+
+| Unit | Plan (cells) | Cells | Flops | Area (um2) |
+| --- | --- | --- | --- | --- |
+| pointwise lanes (16) | 16,000 | 34,791 | 3,088 | 4,100.5 |
+| requantizer (8 units) | 7,000 with the output FIFO | 35,373 | 2,891 | 4,128.6 |
+| output FIFO | | 8,579 | 1,489 | 1,041.3 |
+| depthwise engines (2) | 6,000 | 19,018 | 916 | 2,237.4 |
+| decoder | 6,000 with the walker and tile scheduler | 5,366 | 1,164 | 748.3 |
+| walker | | 3,047 | 260 | 352.0 |
+| tile scheduler | | 2,230 | 424 | 295.7 |
+| memory wrappers (7) | none | 2,853 | 753 | 399.0 |
+| top-level registers and logic | none | 331 | 153 | 55.5 |
+| all standard cells | 35,000 | 111,588 | 11,138 | 13,358.5 |
+
+`scripts/unit_size.py build/flow/1_synth.v` makes this table from the flat netlist and the kit's Liberty areas. Synthesis names only registers, clock gates and macros after their unit, so every other cell is counted with the unit whose cells read its output. 3,513 of the cells (1,523 in the lanes, 1,436 in the requantizer, 554 in the depthwise engines) are carry and group-propagate nodes of the kept prefix adders whose output nothing reads. Earlier versions of the RTL-freeze table gave 13,206 um2 of standard cells, the synthesized total less the macros' LEF area instead of their Liberty area.
 
 ## What is closed and what is open
 
@@ -65,7 +86,7 @@ Open:
 
 Known weaknesses:
 - flow/repair.tcl repeats the stage figures of flow/stage_report.tcl and, like flow/eco.tcl, the locking of unchanged cells around detailed placement; the stage scripts were left as run 026 ran them, so that its databases stay keyed to the committed scripts, and are to share one copy at the next rebuild.
-- The kept prefix adders cost about 12,500 cells.
+- The kept prefix adders cost about 12,500 cells. 3,513 of their carry and group-propagate nodes drive nothing in the synthesized netlist; placement removes all but 447, which stay in the final database (run 026's netlists).
 - Four mutants survive, none of which changes a port in any cycle or, for one, more than the latency of the first tile request (see the test plan in the specification).
 
 ## Use
