@@ -7,22 +7,39 @@ RTL_FILES := $(shell jq -r '.files[]' design.json)
 
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so only the command line reaches it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-FLOW_COMMON := flow/common.tcl constraints/dsc_func.sdc
+# kit views that the stages read (flow/common.tcl)
+# every key hashes them by content. Names, sizes and times would not do, because the kit's files all carry the
+# same 1970 time stamp, and hashing every Liberty file and LEF of the kit takes about 0.2 s.
+KIT := $(FLOW_HOME)/platforms/asap7
+RAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,$(RAMS),$(KIT)/lef/$(ram).lef)
+KIT_LIBS := $(foreach vt,R L SL,$(foreach corner,SS FF TT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(corner)_nldm_*)))) $(foreach ram,$(RAMS),$(KIT)/lib/NLDM/$(ram).lib)
+KIT_VIEWS := $(KIT_LEFS) $(filter-out %_250407.lib.gz,$(KIT_LIBS))
+FLOW_COMMON := flow/common.tcl constraints/dsc_func.sdc $(KIT_VIEWS)
 
-# a stage runs again only when the hash of its inputs (scripts, constraints, configuration and the
-# database it starts from) differs from the one kept beside its output.
+# synthesis runs the flow scripts' own make and Yosys scripts on the platform's settings
+ORFS_SYNTH := $(FLOW_HOME)/Makefile $(KIT)/config.mk $(sort $(shell find $(FLOW_HOME)/scripts $(KIT)/yoSys -type f 2> /dev/null))
+
+# a stage runs again only when its key differs from the one kept beside its output. flow/stage_key.sh
+# lists what the key holds in $(FLOW_DIR)/NAME.key: the content of the listed inputs and of every script,
+# constraint and platform file that they source or name, the thread count, the cells kept out of use and
+# the tool versions.
 # $(call stage,NAME,INPUT FILES,COMMAND)
 define stage
 	@mkdir -p $(FLOW_DIR)/logs
-	@inputs=$$(sha256sum $(2)) || exit 1; \
-	hash=$$( (echo "$$inputs"; echo '$(DONT_USE_CELLS)') | sha256sum | cut -c1-32); \
+	@NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' flow/stage_key.sh $(2) > $(FLOW_DIR)/$(1).key.new || exit 1; \
+	hash=$$(sha256sum < $(FLOW_DIR)/$(1).key.new | cut -c1-32); \
 	if [ -f $(FLOW_DIR)/$(1).hash ] && [ "$$(cat $(FLOW_DIR)/$(1).hash)" = "$$hash" ]; then \
+	  rm $(FLOW_DIR)/$(1).key.new; \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_DIR)/$(1).hash; \
+	  mv $(FLOW_DIR)/$(1).key.new $(FLOW_DIR)/$(1).key; \
 	  echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"; \
 	  ( $(3) ) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; echo "$(1): FAILED"; exit 1; }; \
 	  echo $$hash > $(FLOW_DIR)/$(1).hash; \
@@ -32,7 +49,7 @@ endef
 .PHONY: synth floorplan scan pdn place stitch cts groute repair route eco vt-repair final flow-ci check-floorplan
 
 synth:
-	$(call stage,1_synth,$(RTL_FILES) flow/config.mk constraints/dsc_func.sdc,\
+	$(call stage,1_synth,$(RTL_FILES) design.json flow/config.mk constraints/dsc_func.sdc $(KIT_VIEWS) $(ORFS_SYNTH),\
 	  $(ORFS) clean_synth synth && cp $(FLOW_DIR)/orfs/results/asap7/dsc/base/1_2_yosys.v $(FLOW_DIR)/1_synth.v)
 
 floorplan: synth
@@ -129,7 +146,7 @@ SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
 CASES_COPY := build/cases
 
-.PHONY: cases cases-check test-model bench reset-check signoff-function signoff-early ci
+.PHONY: cases cases-check stage-key-check test-model bench reset-check signoff-function signoff-early ci
 
 cases:
 	python3 model/gen_cases.py
@@ -142,6 +159,10 @@ cases-check:
 	cp model/*.py $(CASES_COPY)/model
 	python3 $(CASES_COPY)/model/gen_cases.py > /dev/null
 	diff -rq tests/cases $(CASES_COPY)/tests/cases
+
+# the clock-tree stage's key against a changed thread count, sourced file, platform file and tool version
+stage-key-check:
+	@scripts/check_stage_key.sh flow/cts.tcl $(FLOW_COMMON)
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -210,11 +231,15 @@ port-timing: views
 
 # every part runs, and the target fails when any of them did (-k). The parts run three at a time, so that
 # sign-off of the final database goes on beside the Vt stage; each sign-off run gets half of the cores.
+# Every stage of a release build runs at RELEASE_CORES threads, whatever NUM_CORES says, because the same
+# scripts gave another layout at 12 threads than at 14 (runs 025 and 026).
+RELEASE_CORES := 14
 SIGNOFF_PARTS := signoff-full vt own-checks signoff-vt vt-reports port-timing
-signoff: final
-	$(MAKE) -k -j 3 $(SIGNOFF_PARTS) SIGNOFF_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
+signoff:
+	$(MAKE) final NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) -k -j 3 $(SIGNOFF_PARTS) NUM_CORES=$(RELEASE_CORES) SIGNOFF_CORES=$$(( ($(RELEASE_CORES) + 1) / 2 ))
 
 # only the flow's stages depend on each other, so make -j runs the flow beside the function checks, and the
 # early sign-off beside stitching and the floorplan check. NUM_CORES and SIGNOFF_CORES split the cores
 # between the flow and the sign-off runs.
-ci: cases-check test-model reset-check signoff-function flow-ci signoff-early
+ci: cases-check stage-key-check test-model reset-check signoff-function flow-ci signoff-early
