@@ -185,7 +185,11 @@ OWN_OPENROAD := openroad -no_init -exit -threads 4
 
 .PHONY: signoff signoff-full own-checks scan-shift layout-reports
 
+# signoff/dsc.toml and signoff/dsc_vt.toml name the databases in build/flow
+SIGNOFF_FLOW = @[ "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)" ] || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
+
 signoff-full: final
+	$(SIGNOFF_FLOW)
 	signoff run signoff/dsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 
 scan-shift: final
@@ -216,6 +220,7 @@ vt: final
 	  $(OPENROAD) flow/vt.tcl)
 
 signoff-vt: vt
+	$(SIGNOFF_FLOW)
 	signoff run signoff/dsc_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/vt
 
 vt-reports: vt
@@ -236,6 +241,7 @@ port-timing: views
 RELEASE_CORES := 14
 SIGNOFF_PARTS := signoff-full vt own-checks signoff-vt vt-reports port-timing
 signoff:
+	$(SIGNOFF_FLOW)
 	$(MAKE) final NUM_CORES=$(RELEASE_CORES)
 	$(MAKE) -k -j 3 $(SIGNOFF_PARTS) NUM_CORES=$(RELEASE_CORES) SIGNOFF_CORES=$$(( ($(RELEASE_CORES) + 1) / 2 ))
 

@@ -35,14 +35,11 @@ key() {
 failed=0
 first=$(key)
 expect() {
-  local now
+  local now outcome verdict=""
   now=$(key)
-  if [[ $1 == same && $now != "$first" ]] || [[ $1 == other && $now == "$first" ]]; then
-    echo "stage key check: FAIL, $2"
-    failed=1
-  else
-    echo "stage key check: $2, as expected"
-  fi
+  [[ $now == "$first" ]] && outcome="key kept" || outcome="key moved"
+  [[ $1 == same && $now != "$first" || $1 == other && $now == "$first" ]] && { verdict="FAIL, "; failed=1; }
+  echo "stage key check: $verdict$2, $outcome"
 }
 edit() {
   [[ -L $1 ]] && cp --remove-destination "$(readlink "$1")" "$1"
@@ -53,23 +50,23 @@ undo() {
   mv "$1.kept" "$1"
 }
 
-expect same "nothing changed, same key"
+expect same "nothing changed"
 
 threads=5
-expect other "another thread count, another key"
+expect other "thread count 4 to 5"
 threads=4
 
 for file in "$work/sdc.tcl" "$work/repo/flow/common.tcl" "$work/orfs/platforms/asap7/setRC.tcl" "$liberty"; do
   edit "$file"
-  expect other "${file#$work/} changed, another key"
+  expect other "${file#$work/} changed"
   undo "$file"
 done
 
 printf '#!/bin/sh\necho 00Q0\n' > "$work/bin/openroad"
 chmod +x "$work/bin/openroad"
-expect other "another openroad version, another key"
+expect other "openroad version 00Q0"
 rm "$work/bin/openroad"
 
-expect same "every change undone, first key again"
+expect same "every change undone"
 (( failed == 0 )) && echo "stage key check: PASS"
 exit $failed
