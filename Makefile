@@ -236,8 +236,8 @@ port-timing: views
 
 # every part runs, and the target fails when any of them did (-k). The parts run three at a time, so that
 # sign-off of the final database goes on beside the Vt stage; each sign-off run gets half of the cores.
-# Every stage of a release build runs at RELEASE_CORES threads, whatever NUM_CORES says, because the same
-# scripts gave another layout at 12 threads than at 14 (runs 025 and 026).
+# Every stage of a release build runs at RELEASE_CORES threads, whatever NUM_CORES says. Runs 025 and 026
+# built different layouts from the same scripts, at 12 and 14 threads and on different machines.
 RELEASE_CORES := 14
 SIGNOFF_PARTS := signoff-full vt own-checks signoff-vt vt-reports port-timing
 signoff:

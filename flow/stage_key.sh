@@ -7,13 +7,15 @@ kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 [[ -d $kit ]] || { echo "stage key: no ASAP7 platform in $FLOW_HOME" >&2; exit 1; }
 : "${NUM_CORES:?NUM_CORES is not set}"
 
-# repository scripts and constraints, platform files and absolute sources that a script names
+# repository scripts and constraints, platform files and absolute sources that a script names outside comments
 named() {
+  local text
+  text=$(sed '/^[[:space:]]*#/d' "$1")
   {
-    grep -ohE '(flow|scripts|constraints)/[A-Za-z0-9_.-]+\.(tcl|sdc|sh|py)' "$1"
-    grep -ohE '\$\{?(platform|kit)\}?/[A-Za-z0-9_./-]+' "$1" | sed -E "s|^[^/]+|$kit|"
-    grep -ohE '(\$::env\(FLOW_HOME\)|\$\(FLOW_HOME\)|\$\{?FLOW_HOME\}?)/[A-Za-z0-9_./-]+' "$1" | sed -E "s|^[^/]+|$FLOW_HOME|"
-    sed -nE 's/^[[:space:]]*source[[:space:]]+(\/[^[:space:];]+).*/\1/p' "$1"
+    grep -oE '(flow|scripts|constraints)/[A-Za-z0-9_.-]+\.(tcl|sdc|sh|py)' <<< "$text"
+    grep -oE '\$\{?(platform|kit)\}?/[A-Za-z0-9_./-]+' <<< "$text" | sed -E "s|^[^/]+|$kit|"
+    grep -oE '(\$::env\(FLOW_HOME\)|\$\(FLOW_HOME\)|\$\{?FLOW_HOME\}?)/[A-Za-z0-9_./-]+' <<< "$text" | sed -E "s|^[^/]+|$FLOW_HOME|"
+    sed -nE 's/^[[:space:]]*source[[:space:]]+(\/[^[:space:];]+).*/\1/p' <<< "$text"
   } || true
 }
 

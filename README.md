@@ -108,4 +108,4 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 | `make vt` | the Vt stage on the final database |
 | `make cases` | writes tests/cases from model/gen_cases.py |
 
-Build output goes to build/, which is never committed, and `FLOW_DIR` on the make command line moves the flow's stages to another folder (sign-off reads build/flow only). A stage runs again only when its key changes. The key holds the content of the stage's scripts and constraints and of every script, constraint and kit file that they source or name, among them the sign-off tool's sdc.tcl, the kit's setRC.tcl and the Liberty and LEF files of each corner, together with the thread count, the cells kept out of use and the versions of OpenROAD, Yosys and KLayout. The file NAME.key beside each stage's output lists it. The same scripts gave different layouts at 12 and at 14 threads (runs 025 and 026), so `make signoff` runs every stage at `RELEASE_CORES` threads (14) whatever `NUM_CORES` says, and a release is built with it. `make stage-key-check`, part of `make ci`, shows the key moving with the thread count, sdc.tcl, a kit file and the OpenROAD version.
+Build output goes to build/, which is never committed, and `FLOW_DIR` on the make command line moves the flow's stages to another folder (sign-off reads build/flow only). A stage runs again only when its key changes. The key holds the content of the stage's scripts and constraints and of every script, constraint and kit file that they source or name, among them the sign-off tool's sdc.tcl, the kit's setRC.tcl and the Liberty and LEF files of each corner, together with the thread count, the cells kept out of use and the versions of OpenROAD, Yosys and KLayout. The file NAME.key beside each stage's output lists it. Runs 025 and 026 built different layouts from the same scripts, at 12 and 14 threads and on different machines, so `make signoff` runs every stage at `RELEASE_CORES` threads (14) whatever `NUM_CORES` says, and a release is built with it. `make stage-key-check`, part of `make ci`, shows the key moving with the thread count, sdc.tcl, a kit file and the OpenROAD version.
