@@ -272,3 +272,34 @@ proc report_endpoint_summary {count file} {
   }
   close $out
 }
+
+# the reset stage: its D net is driven from rst_n through any chain of buffers and inverters
+proc fed_by_rst_n {inst} {
+  set net [[$inst findITerm D] getNet]
+  set seen {}
+  while {$net ne "NULL" && $net ni $seen} {
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "rst_n"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# the net on a scan flop's output, made when the flop has none
+proc scan_output_net {inst} {
+  set block [ord::get_db_block]
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_scan_qn]
+    $qn connect $net
+  }
+  return $net
+}

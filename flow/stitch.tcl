@@ -25,25 +25,6 @@ if {$total < $chains} {
   stage_fail "only $total scan flops"
 }
 
-# the reset stage: its D net is driven from rst_n through any chain of buffers and inverters
-proc fed_by_rst_n {inst} {
-  set net [[$inst findITerm D] getNet]
-  set seen {}
-  while {$net ne "NULL" && $net ni $seen} {
-    lappend seen $net
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "rst_n"} { return 1 }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # bands of equal count, by y
 set flops [lsort -integer -index 2 $flops]
 set bands {}
@@ -68,17 +49,6 @@ proc band_order {band column_width} {
     lappend order {*}[lmap member $members {lindex $member 0}]
   }
   return $order
-}
-
-proc output_net {inst} {
-  global block
-  set qn [$inst findITerm QN]
-  set net [$qn getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$inst getName]_scan_qn]
-    $qn connect $net
-  }
-  return $net
 }
 
 proc place_beside {inst bterm} {
@@ -119,7 +89,7 @@ for {set c 0} {$c < $chains} {incr c} {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
-    set previous [output_net $inst]
+    set previous [scan_output_net $inst]
     puts $report "$c $position [$inst getName] [[$inst getMaster] getName]"
     incr position
   }
