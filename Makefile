@@ -193,7 +193,7 @@ signoff-full: final
 	signoff run signoff/dsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 
 scan-shift: final
-	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/3_stitch_chains.txt
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/4_cts_chains.txt
 
 layout-reports: final
 	ODB=$(FINAL_ODB) $(OWN_OPENROAD) scripts/check_m7_reserved.tcl

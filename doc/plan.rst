@@ -347,7 +347,44 @@ The scan flops are cut into eight horizontal bands of equal count, one chain to 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built after stitching, with the 20 clock gates in place, from LVT buffers (BUFx24 at the root, BUFx12f, BUFx8 and BUFx4 below), and its wires are estimated on M5. The SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would give them a tree of their own, and then joined to the nearest leaf of the register tree. After the tree the functional constraints are read again, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF together.
+``clk`` enters on M6 at the west edge, 102 um above the south edge. The SDC drives every input port from a BUFx2, which took 108 to 124 ps and left a 230 ps slew at SS when it drove the wire to a tree root near the die's centre (run 031). A BUFx24 root buffer therefore stands within 1 um of the pin, so the port drives one short wire. The tree is built after stitching from LVT BUFx24, BUFx16f and BUFx12f buffers. The weaker BUFx8 and BUFx4 are left out, because behind them the gates' tree drove up to 62 fF of wire at a 107 ps slew, and placement changes after the tree then moved whole branches by up to 20 ps. Clock wires are estimated on M5 and routed on M4 to M7, where the block's M7 track grid leaves the reserved tracks free.
+
+=====================================  =============================================================
+Part                                   Structure
+=====================================  =============================================================
+root                                   BUFx24 at the ``clk`` pin
+gate tree                              three levels to the clock gates, segments of 30 um
+register tree                          six levels to leaf clusters of at most 20 sinks within 50 um,
+                                       segments of 42, 28, 22, 14 and 10 um
+below each clock gate                  two levels (three for the largest regions)
+SRAM clock pins                        a BUFx12f each, fed from the net above a leaf buffer
+branch balancing                       one BUFx2 (about 20 ps at SS) per step at a branch's input
+=====================================  =============================================================
+
+A clock gate whose registers span more than 40 um in x or y is split. Its registers are cut at the median across the longer side until every region fits within 40 um (or holds fewer than 48 registers), and each region gets a copy of the gate with the same enable and test enable, placed at the centre of its registers. In one 40 um region the tree reaches every register through two levels, and the arrivals within one region differed by at most 20 ps in the trials. The units of the RTL do not give such regions, since the placer spreads a requantization unit over up to 165 um, so the copies are made by the flow from the placement. On run 026's placement the 20 gates of the netlist became 72: 30 for the requantizer, 9 and 4 for the depthwise engines, 2 for the weight write path and 1 to 3 for each lane. Equivalence proves clock gates as enables, so copies of a gate need no entry of their own.
+
+The tree builder would give the SRAMs a shallow tree of their own, clocked well ahead of the registers, and an SRAM clock pin loads its leaf with 25 fF. A flop therefore stands in for each SRAM clock pin while the tree is built, so that the pin belongs to a leaf cluster of the register tree. The SRAM then takes a BUFx12f of its own, fed from the net above that cluster's leaf buffer, so that it is clocked at the same level as the registers beside it.
+
+After the tree and the first setup repair, every branch head (a clock gate, a leaf buffer of ungated registers, or an SRAM's buffer) is timed at SS on the placement estimate. The target is the latest head's mean arrival less 12 ps, and each head earlier than that gets one BUFx2 at its clock input for every 20 ps it lacks, in up to four passes, legalised after each. A head whose own net also drives clock cells gets none, since a delay there would move the branches below it too. Then setup is repaired again and hold for the last time. Finally each scan chain keeps its flops and ends but takes them leaf net by leaf net, in the order of their mean place in the chain, so that most scan links join flops of one leaf cluster. On run 026's placement this cut the links between leaf nets from 6,460 to 1,118. The chain list for the scan shift test is written by this stage.
+
+The tree is held to these figures:
+
+========================================================  ============  ===================================
+Figure                                                    Target        Derivation
+========================================================  ============  ===================================
+late spread among register and SRAM clock pins at SS       60 ps         branch means within 22 ps (the
+on the routed wires                                                     12 ps band and half a 20 ps step),
+                                                                        20 ps inside a region, 18 ps for
+                                                                        routing
+mean insertion at SS, routed                              400 ps        root at the pin and six stages to
+                                                                        every register
+mean insertion at FF, routed                              260 ps        about 0.62 of SS, as in release 1.0
+port registers' arrival against the mean, either corner   45.45 ps      sign-off's port skew, 5% of the
+                                                                        period
+hold buffers from the tree to the ECO stage               under 3,660   release 1.0 (run 026)
+========================================================  ============  ===================================
+
+After the tree the functional constraints are read again, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF together. ``scripts/report_clock.tcl`` reports insertion, spread and skew at one corner a session, and ``scripts/picture_clock.tcl`` draws the nets between clock cells over the floorplan.
 
 The flow leaves ``scan_en`` free, so that hold repair also covers the shift paths from each flop to the next flop's scan input. Its setup at the functional period is excluded from repair, because ``scan_en`` changes only between shift cycles at 10 ns. Sign-off holds it constant in each mode.
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_tree.tcl
 
 read_db $flow_dir/3_stitch.odb
 read_corner_libs
@@ -14,98 +15,25 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops,
-# so their clock pins leave the net until the register tree is built
-set ram_clocks {}
-foreach macro [check_macros] {
-  set pin [$macro findITerm clk]
-  lappend ram_clocks $macro [$pin getNet]
-  $pin disconnect
-}
+set clock_net [[$block findBTerm clk] getNet]
+
+# gate regions
+# The requantizer's one gate clocked 2,891 registers across the die's width, and its farthest leaves took
+# 108 ps in one stage (run 027). A gate whose registers span more than 40 um gets a clone for each region.
+puts "cts: [split_clock_gates $clock_net 40000 24] clock gate clones"
+
+# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops
+set stand_ins [add_ram_stand_ins DFFHQNx1_ASAP7_75t_L]
 
 # clock tree
+# With BUFx8 and BUFx4 the gates' tree drove 57 to 62 fF of wire at a 107 ps slew, and a leaf behind it took
+# 116 ps, so that legalisation and repair moved whole branches by up to 20 ps after balancing.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-
-# The tree builder can leave a leaf buffer far from the registers it drives: lane 12's registers
-# lie in two groups 45 um apart, and the leaf buffers of the western group stood beside the
-# eastern group, so their leaf wires set the clock slew (67.8 ps at TT against 60). A leaf buffer
-# (one that drives registers, not only clock gates) moves to the centre of its loads' pins when it stands more than
-# max_offset um from it, so that the long wire runs from its parent to a single buffer input.
-# Branch buffers stay where the tree builder balanced them: moving them as well (trial) worsened
-# hold before repair from -68 to -97 ps. Legalisation and repair below see the new places.
-proc centre_clock_buffers {max_offset} {
-  set block [ord::get_db_block]
-  set limit [expr {round($max_offset * 1000)}]
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set sx 0; set sy 0; set count 0; set registers 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [[$iterm getInst] getMaster]
-      if {[$load isSequential] && ![string match ICG* [$load getName]]} { incr registers }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} continue
-      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr count
-    }
-    if {$registers == 0 || $count == 0} continue
-    lassign [[$inst findITerm Y] getAvgXY] found px py
-    set cx [expr {$sx / $count}]; set cy [expr {$sy / $count}]
-    set offset [expr {abs($cx - $px) + abs($cy - $py)}]
-    if {$offset <= $limit} continue
-    lassign [$inst getLocation] lx ly
-    $inst setLocation [expr {round($lx + $cx - $px)}] [expr {round($ly + $cy - $py)}]
-    puts [format "cts: moved %s %.1f um to the centre of its %d loads" \
-      [$inst getName] [expr {$offset / 1000.0}] $count]
-  }
-}
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 centre_clock_buffers 20
-
-# leaf nets of the tree under a root net, with the place of each leaf's driver
-proc leaf_nets {root} {
-  set leaves {}
-  set front [list $root]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master]} {
-        set leaf 1
-      } elseif {[string match BUF* $master]} {
-        lappend front [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$leaf} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend leaves [list $net {*}[[$iterm getInst] getLocation]] }
-      }
-    }
-  }
-  return $leaves
-}
-
-# each SRAM on the nearest leaf of its net's register tree
-foreach {macro root} $ram_clocks {
-  lassign [[$macro findITerm clk] getAvgXY] found x y
-  set best ""
-  foreach leaf [leaf_nets $root] {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    stage_fail "no leaf of [$root getName] for [$macro getName]"
-  }
-  [$macro findITerm clk] connect $best
-  puts "cts: [$macro getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
-}
+replace_ram_stand_ins $stand_ins
+buffer_ram_clocks BUFx12f_ASAP7_75t_L
+add_clock_root BUFx24_ASAP7_75t_L
 
 # constraints against the built tree
 # port budgets count from the mean arrival at the registers, so the SDC is read again.
@@ -116,13 +44,21 @@ unset_case_analysis [get_ports scan_en]
 # cycles, so its setup at the functional period is left out here.
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# scan links inside leaf clusters
 estimate_parasitics -placement
 detailed_placement
+restitch_by_leaf 8 $report_dir/4_cts_chains.txt
 
-# repair
-# setup at the slow corner, hold at both with a margin for the routed parasitics
+# repair and branch balancing
+# Setup is repaired before the branches are balanced and again after, and hold only once the clock
+# arrivals are final. Hold takes a margin for the routed parasitics.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+balance_heads 12 20 4 BUFx2_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
