@@ -29,3 +29,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,design_area_um2,cell_ar
 028-release-1.0,2026-12-23,7292491,release,11.7,0.0,5.1,0,0,n/a,14336
 029-clock-tree-trials,2026-12-23,04ed071,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 030-rebuild-of-release-1.0,,c894953,signoff,16.8,,10.3,,pass,n/a,14386.5
+031-clock-structure-trials,2026-12-23,85c8d50,groute,1.7,0.0,4.1,0,n/a,n/a,n/a
+032-build-repeatability,2026-12-23,1e95a1b,repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a

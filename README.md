@@ -4,7 +4,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 ![final layout of run 026](runs/pictures/routed-026.png)
 
-The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, clock tree, global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
+The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, a clock tree designed around the placement (clock gates split into regions of at most 40 um, SRAM clock pins in the register tree, a root buffer at the clock pin, branches balanced to one step, scan chains restitched leaf cluster by leaf cluster), global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
 
 **Release 1.0** is commit 7292491, tagged v1.0. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** on both levels, `dsc` with 29 groups passed and `dsc_vt` with 30, nothing open or pending, with every part of the target passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing (run 028, 58 min). It judged the databases that run 026 built from an empty build at 14 threads (about 3 h 30 min to the final database) with the flow of commit ae7e5a1, which the later commits leave unchanged: every stage found its inputs unchanged. The release runs of run 027 (commit 83d5dd0) gave the same verdicts and figures. Open: a rebuild of the release from an empty build fails sign-off on the port registers' clock skew (run 030), the register clock spread (92.6 ps at SS against an aim of about 60) and CI's time (over its 20-minute aim); see below.
 
@@ -80,8 +80,8 @@ By unit, run 026's synthesized netlist against the shares in which the specifica
 Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty; run 026's views (GDS, LEF with 1,265 reserved M7 tracks free and 270 pin shapes clear, netlist, both modes' SDC, SPEF and late and early Liberty at SS and FF, and the bus-loaded SPEF and Liberty) pass the port-timing check, worst difference 0.01 ps at SS and FF over 490 figures each. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Release 1.0 does not rebuild to SIGNOFF PASS. `make signoff NUM_CORES=14` on a clean clone of commit c894953 (the release's flow) with an empty build, on another machine of the same kind, failed on both levels on sign-off's port skew at FF alone: one requantizer register of 384 stood 47.7 ps from the mean clock arrival against the limit of 45.45 ps, where run 026's databases give 42.1 ps. Every other group and own check passed. The Vt repair stage had moved that register's leaf buffer to SLVT, which was not enough. The rebuild is a different layout from the clock tree on (3,147 hold buffers after the tree against 2,000), and where the two builds part was not traced. See runs/030-rebuild-of-release-1.0.rst.
-- Register clock insertion spreads by 92.6 ps at SS on the routed wires (late arrivals, scripts/report_clock.tcl on run 026's final database, run 027), against the aim of about 60 ps. What sets it: in the two largest branches (the requantizer's 2,891 gated registers and the 3,956 ungated ones), the tree builder sends some leaf buffers to distant tree buffers (67 leaves 27 to 133 um from their driver, run 029), and the latest registers' leaves hang 74 and 92 um from theirs, so that one stage takes 77 to 108 ps where others take about 33; and the first depthwise engine's gated branch arrives early (mean 401.1 ps against 431.6 for all). Trials of the clock-tree stage (run 029) judged on that stage's estimate, where run 026's tree gives 101.9 ps: the tree builder's level balancing, wire buffering and unbalanced clustering, and moving or reconnecting leaves, gave no narrower spread; one buffer at depthwise engine 0's gate gave 93.4 ps. No trial entered the flow, which would rerun every stage from the clock tree. The spread of 62.7 ps that earlier versions of this file gave was computed without wire delay: the script did not read the extracted wires back into timing (corrected in run 027; the check now fails when a clock net has no parasitics).
+- Release 1.0 does not rebuild to SIGNOFF PASS. `make signoff NUM_CORES=14` on a clean clone of commit c894953 (the release's flow) with an empty build, on another machine of the same kind, failed on both levels on sign-off's port skew at FF alone: one requantizer register of 384 stood 47.7 ps from the mean clock arrival against the limit of 45.45 ps, where run 026's databases give 42.1 ps. Every other group and own check passed. The Vt repair stage had moved that register's leaf buffer to SLVT, which was not enough. The rebuild is a different layout from the clock tree on (3,147 hold buffers after the tree against 2,000), and where the two builds part was not traced. See runs/030-rebuild-of-release-1.0.rst. On this machine, builds repeat run 026's databases byte for byte through the repair stage at any thread count, so the builds most likely parted on their machines (run 032). In the current flow the port registers' arrival is set by the tree's balance, and the margins against a rebuild are derived in the specification (Margins against a rebuild).
+- Release 1.1 is not made yet. Its clock structure (doc/plan.rst, clock tree) is in the flow from commit 85c8d50: on run 026's placement it gave a late spread of 39.1 ps at the clock-tree stage and 50.5 ps at global route on the placement and global-route estimates, mean insertion 403.2 and 416.9 ps at SS, and 614 and 21 hold buffers in those stages, against 101.9 ps and 2,000 hold buffers for run 026's own tree at that stage (runs 029 and 026; records of runs 031 and 029). None of it has been routed yet. Release 1.0's tree spreads by 92.6 ps at SS on its routed wires (run 027), where the requantizer's one gate spanned the die's width, the port's driver drove the wire to a root near the centre (107 to 124 ps), and the gates' shallow tree shifted whole branches by up to 20 ps. An empty build of the current flow at the release thread count (run 033) is on its way to the routed database, and its sign-off, the Vt stage and the release runs follow it.
 - CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
