@@ -7,7 +7,9 @@ RTL_FILES := $(shell jq -r '.files[]' design.json)
 
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so only the command line reaches it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs \
+# The flow scripts' make is run one job at a time: its synthesis rule names two targets for one recipe, so that
+# under a parallel make two Yosys runs wrote the same mem.json (CI, commit f447bd5).
+ORFS := $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # kit views that the stages read (flow/common.tcl)
@@ -50,7 +52,7 @@ endef
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) design.json flow/config.mk constraints/dsc_func.sdc $(KIT_VIEWS) $(ORFS_SYNTH),\
-	  $(ORFS) clean_synth synth && cp $(FLOW_DIR)/orfs/results/asap7/dsc/base/1_2_yosys.v $(FLOW_DIR)/1_synth.v)
+	  $(ORFS) clean_synth && $(ORFS) synth && cp $(FLOW_DIR)/orfs/results/asap7/dsc/base/1_2_yosys.v $(FLOW_DIR)/1_synth.v)
 
 floorplan: synth
 	$(call stage,2_1_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_synth.v,\
