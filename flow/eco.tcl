@@ -1,11 +1,7 @@
 source flow/common.tcl
 source flow/strap_ends.tcl
 source flow/stage_report.tcl
-
-proc elapsed {step start} {
-  set seconds [expr {[clock seconds] - $start}]
-  puts [format "eco: %s took %d:%02d" $step [expr {$seconds / 60}] [expr {$seconds % 60}]]
-}
+source flow/locking.tcl
 
 # extraction in a session of its own, read at both corners
 proc extract {odb spef} {
@@ -18,7 +14,7 @@ proc extract {odb spef} {
   foreach scene {slow fast} {
     read_spef -corner $scene $spef
   }
-  elapsed "extraction of $odb" $start
+  elapsed eco "extraction of $odb" $start
 }
 
 proc net_pins {net} {
@@ -47,34 +43,19 @@ proc route_markers {block} {
   return $markers
 }
 
-read_db $flow_dir/5_3_droute.odb
-read_corner_libs
+read_repair_session $flow_dir/5_3_droute.odb
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_constraints $func_sdc
-unset_case_analysis [get_ports scan_en]
-# scan_en is left free so that hold repair sees the shift paths. It changes only between slow shift
-# cycles, so its setup at the functional period is left out here.
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing on the routed wires
 set start [clock seconds]
 extract $flow_dir/5_3_droute.odb $flow_dir/5_3_droute.spef
 set before_figures [report_stage 5_4_eco_before]
 set input_markers [route_markers $block]
-elapsed "timing before repair" $start
+elapsed eco "timing before repair" $start
 
 # cells and connections before repair
 set start [clock seconds]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [cell_snapshot $block]
 set pins_before {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -90,42 +71,17 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 12 -skip_pin_swap
 repair_timing -hold -hold_margin 15 -setup_margin 12 -max_buffer_percent 10
-elapsed "repair" $start
+elapsed eco "repair" $start
 
 # placement of new and resized cells
-# every cell that repair left alone is locked, so that detailed placement moves none of them
 set start [clock seconds]
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $cells_before $name] master location
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+lassign [place_changed_cells $block $cells_before] added resized removed
 puts "eco: $added cells added, $resized resized, $removed removed"
 
 # nets routed again
 # a net is rerouted when its pins changed or a cell on it changed or moved
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+foreach inst [changed_cells $block $cells_before] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -149,12 +105,17 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 check_supplies
-elapsed "placement and global route" $start
+elapsed eco "placement and global route" $start
 
 # every other signal wire is destroyed too, and the guides kept, so that the router treats no wire as fixed.
 # Runs 018 and 019 routed only the changed nets (and, in 019, both nets of each marker in two more rounds):
 # each route stopped at the same 369 M2 shorts and spacing markers beside new hold buffers, where an
-# unchanged net's M2 wire runs over the new cell's output pin.
+# unchanged net's M2 wire runs over the new cell's output pin. On a block with wires the router's first
+# three passes route only the nets without wires and hold every other wire fixed, and its first pass
+# visits the whole die however small the change. On run 026's route at 8 threads, the changed nets with
+# the 3,915 nets whose wires cross the new cells took 64 minutes into the third pass (14,296 and 1,049
+# markers after the first two), and then stopped on DRT-1231 at an unchanged flop. A restart begins
+# again with pin access and a pass over the whole die.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -197,7 +158,7 @@ proc route_changed_nets {block report_dir} {
       destroy_wire $net
     }
   }
-  elapsed "detailed route" $start
+  elapsed eco "detailed route" $start
 }
 
 proc destroy_wire {net} {
@@ -291,7 +252,7 @@ write_db $flow_dir/5_4_eco_unchecked.odb
 extract $flow_dir/5_4_eco_unchecked.odb $flow_dir/5_4_eco.spef
 set after_figures [report_stage 5_4_eco]
 report_endpoint_summary 50 $report_dir/5_4_eco_endpoints.rpt
-elapsed "timing after repair" $start
+elapsed eco "timing after repair" $start
 
 # pins still over their slew or capacitance limit are left to sign-off's electrical check, which judges
 # them; the stage keeps its routed database rather than discarding two hours of routing

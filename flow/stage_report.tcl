@@ -1,4 +1,27 @@
-# timing and electrical figures of a stage, at SS and FF, for the repair and ECO stages
+# timing session, step times and figures at SS and FF of the repair and ECO stages
+
+# timing session of a stage that repairs after the tree, on the given database
+# scan_en is left free so that hold repair sees the shift paths. It changes only between slow shift
+# cycles, so its setup at the functional period is left out here.
+proc read_repair_session {odb} {
+  global func_sdc platform dont_use_cells signal_layers clock_layers
+  read_db $odb
+  read_corner_libs
+  set ::clock_tree_built 1
+  read_constraints $func_sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# time of a step, under the stage's tag
+proc elapsed {tag step start} {
+  set seconds [expr {[clock seconds] - $start}]
+  puts [format "%s: %s took %d:%02d" $tag $step [expr {$seconds / 60}] [expr {$seconds % 60}]]
+}
 
 # worst slack, negative total and violating endpoints at one corner
 # the next search frees the paths that find_timing_paths returned, so each slack is read at once
