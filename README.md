@@ -85,7 +85,7 @@ Open:
 - CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
-- flow/repair.tcl repeats the stage figures of flow/stage_report.tcl and, like flow/eco.tcl, the locking of unchanged cells around detailed placement; the stage scripts were left as run 026 ran them, so that its databases stay keyed to the committed scripts, and are to share one copy at the next rebuild.
+- The ECO stage reroutes every signal net after its repair (70 min 36 s and 39.0 GB in run 026), which would not serve a small fix after hand-off. Two attempts to route only the changed nets failed (run 034): the detailed router holds every wire it is given fixed for its first three passes and visits the whole die in the first, so new hold buffers under unchanged M2 wires gave 1,387 markers, and opening 3,915 nets around them left 1,049 markers before an unrelated scan-enable pin lost its access point (DRT-1231). A third attempt (pin access first, then opening only the nets whose M2 wires cover a new cell's pins) has not run.
 - The kept prefix adders cost about 12,500 cells. 3,513 of their carry and group-propagate nodes drive nothing in the synthesized netlist; placement removes all but 447, which stay in the final database (run 026's netlists).
 - Four mutants survive, none of which changes a port in any cycle or, for one, more than the latency of the first tile request (see the test plan in the specification).
 
