@@ -359,6 +359,8 @@ register tree                          six levels to leaf clusters of at most 20
 below each clock gate                  two levels (three for the largest regions)
 SRAM clock pins                        a BUFx12f each, fed from the net above a leaf buffer
 branch balancing                       one BUFx2 (about 20 ps at SS) per step at a branch's input
+wire rule                              the tree builder's non-default rules on its upper nets (153 of
+                                       1,610 clock nets in run 033), the default rule on the others
 =====================================  =============================================================
 
 A clock gate whose registers span more than 40 um in x or y is split. Its registers are cut at the median across the longer side until every region fits within 40 um (or holds fewer than 48 registers), and each region gets a copy of the gate with the same enable and test enable, placed at the centre of its registers. In one 40 um region the tree reaches every register through two levels, and the arrivals within one region differed by at most 20 ps in the trials. The units of the RTL do not give such regions, since the placer spreads a requantization unit over up to 165 um, so the copies are made by the flow from the placement. On run 026's placement the 20 gates of the netlist became 72: 30 for the requantizer, 9 and 4 for the depthwise engines, 2 for the weight write path and 1 to 3 for each lane. Equivalence proves clock gates as enables, so copies of a gate need no entry of their own.

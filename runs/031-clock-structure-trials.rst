@@ -20,27 +20,27 @@ Late spread and mean are at SS on the placement estimate at the end of the trial
 ======  ==========================================================  ==========  =========  ========================================
 Trial   Change                                                      Spread      Mean       Notes
 ======  ==========================================================  ==========  =========  ========================================
-B       run 026's stage, SRAM clock pins in the register tree        102.2 ps    456.3 ps   SRAMs 451.9 to 480.8 ps
+B       run 026's stage, SRAM clock pins in the register tree       102.2 ps    456.3 ps   SRAMs 451.9 to 480.8 ps
         through stand-ins
-A       B, and each gate split into regions of at most 40 um at      97.3 ps     469.7 ps   72 gates; arrivals inside one region
+A       B, and each gate split into regions of at most 40 um at     97.3 ps     469.7 ps   72 gates; arrivals inside one region
         their registers' centre                                                            within 20 ps, region means 416 to 499 ps
-C       A, and a BUFx24 root at the ``clk`` pin                      95.2 ps     403.9 ps   port wire 10.5 ps instead of 124 ps
+C       A, and a BUFx24 root at the ``clk`` pin                     95.2 ps     403.9 ps   port wire 10.5 ps instead of 124 ps
 D       C, and early branches delayed towards the latest branch,    stopped                target rose 12 ps a pass (444 to 494 ps)
         the target taken again each pass
-E       C, and branches delayed by BUFx2 steps (20 ps) towards a     47.5 ps     434.2 ps   518 buffers; the latest pin an SRAM
+E       C, and branches delayed by BUFx2 steps (20 ps) towards a    47.5 ps     434.2 ps   518 buffers; the latest pin an SRAM
         fixed target 12 ps below the latest (no repair)                                    (467.1 ps)
-F       E with 13 ps steps and SRAM buffers on the leaf nets         stopped                a BUFx2 gives about 20 ps, so 13 ps
+F       E with 13 ps steps and SRAM buffers on the leaf nets        stopped                a BUFx2 gives about 20 ps, so 13 ps
                                                                                            steps overshot (latest 580 ps)
-G       C, SRAM buffers fed from the net above their leaf, no        72.6 ps     432.9 ps   branch means 420.6 to 442.5 ps after
+G       C, SRAM buffers fed from the net above their leaf, no       72.6 ps     432.9 ps   branch means 420.6 to 442.5 ps after
         delay on a head above another, scan restitched, the                                balancing, spread by the repair that
         stage's repair                                                                     followed; 250 hold buffers
-H       G with the gates' tree clustered within 40 um                stopped                latest branch 465.9 ps after the first
+H       G with the gates' tree clustered within 40 um               stopped                latest branch 465.9 ps after the first
                                                                                            balancing pass
-I       gates joined to the register tree through stand-ins,         stopped                the chosen levels left branches from
-        each at the level predicted to meet the target                                     329 to 571 ps
-J       G with BUFx16f and BUFx12f only, and balancing after the     39.1 ps     403.2 ps   branch means 394.8 to 419.4 ps; 614
-        first setup repair                                                                 hold buffers; setup -17.5 ps after the
-                                                                                           hold repair
+I       gates joined to the register tree through stand-ins, each   stopped                the chosen levels left branches from 329
+        at the level predicted to meet the target                                          to 571 ps
+J       G with BUFx16f and BUFx12f only, and balancing after the    39.1 ps     403.2 ps   branch means 394.8 to 419.4 ps; 614 hold
+        first setup repair                                                                 buffers; setup -17.5 ps after the hold
+                                                                                           repair
 ======  ==========================================================  ==========  =========  ========================================
 
 At global route (the stage's repair with 10 ps of setup and 5 ps of hold margin, then the global route's parasitics):
@@ -63,7 +63,7 @@ Run 026 put 2,000 hold buffers in at the clock-tree stage and 143 at global rout
 The stage as committed
 ----------------------
 
-Trial J's structure is the clock-tree stage of commit 85c8d50 (doc/plan.rst gives it with its targets). In one change from trial J, setup is repaired once more after balancing and before hold, since balancing after the first setup repair left -17.5 ps on the estimate, which the global route stage then had to take back. The stage as committed has not run on its own yet. Its first run is part of the empty build that follows this record.
+Trial J's structure is the clock-tree stage of commit 85c8d50 (doc/plan.rst gives it with its targets). In one change from trial J, setup is repaired once more after balancing and before hold, since balancing after the first setup repair left -17.5 ps on the estimate, which the global route stage then had to take back. The stage as committed first ran in run 033's empty build, where it gave the same clock figures as trial J (late spread 39.1 ps, mean 403.2 ps at SS on the estimate), setup +5.0 ps and 738 hold buffers.
 
 The last lines of trial J's balancing:
 
