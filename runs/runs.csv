@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,design_area_um2,cell_ar
 031-clock-structure-trials,2026-12-23,85c8d50,groute,1.7,0.0,4.1,0,n/a,n/a,n/a
 032-build-repeatability,2026-12-23,1e95a1b,repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 034-eco-changed-nets,2026-12-23,a8a7bba,eco,n/a,n/a,n/a,n/a,1049,n/a,n/a
+033-release-1.1-build,2026-12-23,a8a7bba,droute,1.5,0.0,14.7,0,0,n/a,n/a

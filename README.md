@@ -81,7 +81,7 @@ Closed: the specification and interface, the reference model and its cases, the 
 
 Open:
 - Release 1.0 does not rebuild to SIGNOFF PASS. `make signoff NUM_CORES=14` on a clean clone of commit c894953 (the release's flow) with an empty build, on another machine of the same kind, failed on both levels on sign-off's port skew at FF alone: one requantizer register of 384 stood 47.7 ps from the mean clock arrival against the limit of 45.45 ps, where run 026's databases give 42.1 ps. Every other group and own check passed. The Vt repair stage had moved that register's leaf buffer to SLVT, which was not enough. The rebuild is a different layout from the clock tree on (3,147 hold buffers after the tree against 2,000), and where the two builds part was not traced. See runs/030-rebuild-of-release-1.0.rst. On this machine, builds repeat run 026's databases byte for byte through the repair stage at any thread count, so the builds most likely parted on their machines (run 032). In the current flow the port registers' arrival is set by the tree's balance, and the margins against a rebuild are derived in the specification (Margins against a rebuild).
-- Release 1.1 is not made yet. Its clock structure (doc/plan.rst, clock tree) is in the flow from commit 85c8d50: on run 026's placement it gave a late spread of 39.1 ps at the clock-tree stage and 50.5 ps at global route on the placement and global-route estimates, mean insertion 403.2 and 416.9 ps at SS, and 614 and 21 hold buffers in those stages, against 101.9 ps and 2,000 hold buffers for run 026's own tree at that stage (runs 029 and 026; records of runs 031 and 029). None of it has been routed yet. Release 1.0's tree spreads by 92.6 ps at SS on its routed wires (run 027), where the requantizer's one gate spanned the die's width, the port's driver drove the wire to a root near the centre (107 to 124 ps), and the gates' shallow tree shifted whole branches by up to 20 ps. An empty build of the current flow at the release thread count (run 033) is on its way to the routed database, and its sign-off, the Vt stage and the release runs follow it.
+- Release 1.1 is not made yet. Its clock structure (doc/plan.rst, clock tree) is in the flow from commit 85c8d50: on run 026's placement it gave a late spread of 39.1 ps at the clock-tree stage and 50.5 ps at global route on the placement and global-route estimates, mean insertion 403.2 and 416.9 ps at SS, and 614 and 21 hold buffers in those stages, against 101.9 ps and 2,000 hold buffers for run 026's own tree at that stage (runs 029 and 026; records of runs 031 and 029). None of it has been routed yet. Release 1.0's tree spreads by 92.6 ps at SS on its routed wires (run 027), where the requantizer's one gate spanned the die's width, the port's driver drove the wire to a root near the centre (107 to 124 ps), and the gates' shallow tree shifted whole branches by up to 20 ps. An empty build of the current flow at the release thread count (run 033) has reached the detailed route with 0 markers: on its routed wires the late spread is 51.1 ps at SS and 53.9 ps at FF, mean insertion 376.7 and 241.2 ps, with 1,063 hold buffers up to that stage. The ECO, Vt repair and final stages, both sign-off levels, the Vt stage and the release runs have not run on it.
 - CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
