@@ -62,12 +62,76 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# nets whose slew on the extracted wires comes within the margin of the limit, split in two
+# repair_design judges slew on its own estimate of the wires, which underrates wide nets on the lower
+# layers: two scan-enable nets of 75 and 84 loads read up to 319 ps on the extracted route, where the
+# limit with the stage's 20% margin is 256 ps, were left as they were or given one buffer for all loads,
+# and missed the 320 ps limit at FF after the reroute (328 ps, run 035). Each such net with at least 8
+# loads is split at the middle of its wider extent, and each half gets a buffer at its loads' centre.
+# Every Liberty file of the kit gives max_transition 320 ps.
+proc split_slow_nets {block margin} {
+  set limit 320.0
+  set threshold [expr {$limit * (100 - $margin) / 100.0}]
+  set split 0
+  set narrow {}
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $threshold} continue
+    if {[llength $loads] < 8} {
+      lappend narrow "[$net getName] ([format %.1f $worst] ps, [llength $loads] loads)"
+      continue
+    }
+    lappend nets [list $net $loads $worst]
+  }
+  foreach entry $nets {
+    lassign $entry net loads worst
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set name [$net getName]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach entry $part {
+        set iterm [lindex $entry 0]
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+      set count [llength $part]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
+        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -buffer_name slewsplit_$split -net_name slewsplit_net_$split
+      incr split
+    }
+    puts "eco: $name split in two, [llength $loads] loads, [format %.1f $worst] ps on the extracted wires"
+  }
+  if {[llength $narrow]} {
+    puts "eco: [llength $narrow] nets of fewer than 8 loads within the margin are left to repair_design: [join $narrow {, }]"
+  }
+  return [llength $nets]
+}
+
 # repair
 # buses on the reserved M7 tracks cost up to 9 ps of setup and 10 ps of hold, hence margins of 12 and 15 ps.
 # Slew and load take a margin of 20%: with 10%, the scan enables of register tables came out of the reroute
 # up to 5% over the limit (run 024, 0.3364 ns at FF against 0.32).
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
+puts "eco: [split_slow_nets $block 20] nets split where the extracted slew is within 20% of the limit"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 12 -skip_pin_swap
 repair_timing -hold -hold_margin 15 -setup_margin 12 -max_buffer_percent 10
