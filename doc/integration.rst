@@ -1,7 +1,7 @@
 Jeonju-DSC integration notes
 ============================
 
-Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.0 (tag v1.0) hands over the views of run 026's Vt database, which ``signoff run --release`` judged on both levels with SIGNOFF PASS in runs 027 and 028, and whose port timing run 028 checked against the block's own. No run has written them again from an empty build: run 028's ``make signoff`` on the release commit found the inputs of every stage, of the Vt stage and of the views unchanged, and reused run 026's databases and views. A rebuild of the same flow from an empty build gives a different layout, which failed sign-off on port skew (run 030), so only run 026's views belong to release 1.0.
+Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. Release 1.1 (tag v1.1) hands over the views of run 036's Vt database. Run 036's ``make signoff`` at 14 threads built the ECO, Vt repair, final and Vt stages and wrote every view on the databases that run 033 had built from an empty build folder at the same thread count up to the detailed route; ``signoff run --record`` passed on both levels there, and run 037's ``make signoff`` with ``--release`` on the release commit found every stage's and the views' inputs unchanged and passed on both levels. No single ``make signoff`` has yet run from an empty build folder to the views. Release 1.0 (tag v1.0) handed over run 026's views; a rebuild of its flow gave a different layout that failed sign-off on port skew (run 030), and its views must not be mixed with release 1.1's.
 
 Views
 -----
@@ -72,7 +72,9 @@ one (``desc_valid``, 5.8 ps); inputs agreed. With the anchor at the SDC load plu
 the same models rewritten in a trial folder agree to 0.01 ps at SS and at FF (490 figures each). Run 026
 wrote every view from its Vt database with that anchor (``make signoff``), and the check passed: worst
 difference 0.01 ps at SS and at FF over 490 figures each; the LEF check found 1,265 reserved M7 tracks
-free and 270 pin shapes clear. Views of run 023 must not be used.
+free and 270 pin shapes clear. Run 036 wrote release 1.1's views from its Vt database in the same way, and
+the check passed with a worst difference of 0.00 ps at SS and at FF over 490 figures each; the LEF check
+found 1,265 reserved M7 tracks free and 270 pin shapes clear. Views of run 023 must not be used.
 
 Pin map
 -------
@@ -104,7 +106,7 @@ The stream buses take every eighth M4 track, so the top level has seven free tra
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 026, with the routed wires extracted (scripts/report_clock.tcl, run 027), the register and macro clock pins see 387.0 to 479.6 ps of late insertion at SS (mean 431.6 ps; 332.6 ps earliest with the 5% early derate) and 237.7 to 320.8 ps at FF (mean 266.3 ps; 206.0 ps earliest with the derate). The seven SRAM clock pins see 435.6 to 458.1 ps at SS. The Vt stage keeps every clock network cell and wire, so these stand for its database too. The figures that earlier versions of these notes gave (253.8 to 358.8 ps at SS) were computed without wire delay and must not be used. The registers on port paths lie within 42.1 ps of the mean clock arrival (sign-off's port skew on run 026, against its limit of 45.45 ps, 5% of the period). The clock slew at TT reached 67.8 ps on 32 register clock pins of lane 12 in run 023, over the 60 ps limit; with the leaf buffers centred on their registers in the clock-tree stage it passed in run 024 and in run 026 (51.9 ps). The models of the final database give the figures to balance against.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 036, with the routed wires extracted (scripts/report_clock.tcl, run 036), the register and macro clock pins see 349.0 to 401.7 ps of late insertion at SS (mean 377.2 ps; 298.5 ps earliest with the 5% early derate) and 210.6 to 266.2 ps at FF (mean 241.5 ps; 181.6 ps earliest with the derate). The seven SRAM clock pins see 373.0 to 390.9 ps at SS. The top level's tree must balance this insertion, which is 54.4 ps (SS) and 24.8 ps (FF) less than release 1.0's mean (431.6 and 266.3 ps, run 027): a top balanced to release 1.0 clocks release 1.1's registers that much early. The Vt stage keeps every clock network cell and wire, so these figures stand for its database too. The registers on port paths lie within 17.7 ps of the mean clock arrival (sign-off's port skew on run 036, against its limit of 45.45 ps, 5% of the period; release 1.0: 42.1 ps). The clock slew at TT is 42.3 ps at most (sign-off, run 036; limit 60 ps). The models of the final database give the figures to balance against.
 
 ``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
 
@@ -141,7 +143,7 @@ The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 89.0 mW at TT on run 026's final database, the release database, and sign-off's static analysis of each rail there (run 028) gave a worst drop of 0.83% (5.84 mV) on VDD and 0.77% (5.38 mV) on VSS. On the Vt database the drops are 0.83% (5.81 mV) and 0.76% (5.35 mV). The worst rail, VDD, leaves 1.17% of the 2% to the levels above. The drop moves with the layout on the same grid: the final databases of runs 020 and 023 read 0.99% (6.91 mV) on VSS, which would leave 1.01%.
+The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 92.0 mW at TT on run 036's final database, the release 1.1 database, and sign-off's static analysis of each rail there (run 036) gave a worst drop of 1.02% (7.13 mV) on VDD and 1.12% (7.83 mV) on VSS. On the Vt database the drops are VDD 1.01% (7.08 mV), VSS 1.11% (7.80 mV). The worst rail, VSS, leaves 0.88% of the 2% to the levels above. The drop moves with the layout on the same grid: release 1.0's final database (run 026) read 0.83% on VDD and 0.77% on VSS, and the final databases of runs 020 and 023 read 0.99% (6.91 mV) on VSS.
 
 Test
 ----

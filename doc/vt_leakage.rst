@@ -6,31 +6,32 @@ Jeonju-DSC is closed with whatever threshold flavours the flow needs, and its le
 Results
 -------
 
-Release 1.0 hands over the Vt database of run 026. The stage ran on that run's final database, built from an empty build, and both levels signed off there with ``--record`` (run 026) and with ``--release`` (runs 027 and 028). Leakage is given by ``scripts/report_leakage.tcl`` and the mix by ``scripts/report_vt.tcl``:
+Release 1.1 hands over the Vt database of run 036. The stage ran on that run's final database, whose stages up to the detailed route were built from an empty build folder (run 033), and both levels signed off there with ``--record`` (run 036) and with ``--release`` (run 037). Leakage is given by ``scripts/report_leakage.tcl`` and the mix by ``scripts/report_vt.tcl``:
 
 =========  ================  ================  ===================  ===================
 Flavour    Cells, final      Cells, Vt stage   Leakage at TT,       Leakage at TT,
-           (run 026)         (run 026)         final (run 026)      Vt stage (run 026)
+           (run 036)         (run 036)         final (run 036)      Vt stage (run 036)
 =========  ================  ================  ===================  ===================
-SLVT       16,645 (15.15%)   1,197 (1.09%)     166.1 uW             12.8 uW
-LVT        8,496 (7.73%)     8,628 (7.85%)     12.1 uW              11.7 uW
-RVT        84,737 (77.12%)   100,053 (91.06%)  8.9 uW               10.5 uW
-cells      109,878           109,878           187.1 uW             35.0 uW
+SLVT       16,732 (15.49%)   1,788 (1.66%)     166.9 uW             18.9 uW
+LVT        9,208 (8.52%)     9,385 (8.69%)     14.7 uW              14.4 uW
+RVT        82,095 (75.99%)   96,862 (89.66%)   8.7 uW               10.3 uW
+cells      108,035           108,035           190.3 uW             43.6 uW
 macros                                         902.3 uW (estimate)  902.3 uW (estimate)
 =========  ================  ================  ===================  ===================
 
-Cell leakage falls from 187.1 to 35.0 uW, by 81%, and the mix ends far inside its limits. The macro figure comes from the fakeram models' single typical view and is an estimate, since those models give no leakage at the process corners. The stage does not change it. Slack at each point:
+Cell leakage falls from 190.3 to 43.6 uW, by 77%, and the mix ends far inside its limits. Release 1.0 (run 026) went from 187.1 to 35.0 uW with 1.09% SLVT left; release 1.1 keeps 591 more SLVT cells, on the paths listed below. The macro figure comes from the fakeram models' single typical view and is an estimate, since those models give no leakage at the process corners. The stage does not change it. Slack at each point:
 
 =====================================================  ==========  ==========  ==========  ==========
 Database and timing                                    Setup SS    Hold SS     Setup FF    Hold FF
 =====================================================  ==========  ==========  ==========  ==========
-final, sign-off (``func``, run 026)                    +11.7 ps    +36.5 ps    +170.7 ps   +5.1 ps
-final, R14 split case (scripts/reserved_track_timing)  +8.3 ps     +34.3 ps    +167.3 ps   +4.1 ps
-Vt stage, its own timing (split case, both modes)      +8.0 ps     +34.3 ps    +165.3 ps   +4.1 ps
-Vt stage, sign-off (``func``, run 026)                 +8.7 ps     +36.4 ps    +170.9 ps   +5.0 ps
+final, sign-off (``func``, run 036)                    +13.5 ps    +28.6 ps    +170.5 ps   +11.0 ps
+final, R14 split case (scripts/reserved_track_timing)  +8.2 ps     +25.7 ps    +158.9 ps   +8.1 ps
+Vt stage, its own timing (split case, both modes)      +8.0 ps     +25.7 ps    +156.4 ps   +8.1 ps
+Vt stage, R14 split case (same script)                 +4.7 ps     +25.7 ps    +148.6 ps   +8.1 ps
+Vt stage, sign-off (``func``, run 036)                 +8.6 ps     +28.6 ps    +160.2 ps   +11.0 ps
 =====================================================  ==========  ==========  ==========  ==========
 
-R14's check passed on the Vt database as well. Power on the workload falls from 89.03 to 88.08 mW (sign-off, leakage at TT 1.11 to 0.94 mW with the macros). Release 1.0's run (run 028, ``make signoff`` with ``--release`` on the tagged commit, on the same databases) repeated every figure of this section. A rebuild of the same flow from an empty build gave 193.6 uW before and 37.0 uW after the stage, with 1.24% SLVT and 90.84% RVT, on a different layout that failed sign-off on port skew (run 030).
+R14's check passed on the Vt database as well, but its split case reads 4.7 ps of setup at SS where the stage's own timing of the same case read 8.0 ps: the two extract the buses separately, and where they part was not traced. Power on the workload falls from 92.04 to 91.14 mW (sign-off, leakage at TT 1.11 to 0.95 mW with the macros). Run 037 (``make signoff`` with ``--release`` on the tagged commit, on the same databases) repeated the sign-off figures of this section.
 
 The Vt stage
 ------------
@@ -49,28 +50,27 @@ slew and load   Liberty     every pin that was within its limit before the stage
 
 The setup margin is that of the setup repair for the buses in the ``dsc`` flow (stage 5_5_vt_repair), which reads the same extraction. The hold margin leaves room for the 4 to 6 ps by which hold inside a block can read worse in the top level's flat timing. An endpoint that was already under a margin before the stage must not lose more than 0.1 ps.
 
-The clock network, from ``clk`` through the tree's buffers and the clock gates to the register clock pins, keeps its cells, so insertion and skew are those of the closed database. Every other cell may change. The stage first moves SLVT cells to LVT, because in the closed database an SLVT cell leaks on average about 7 times as much as an LVT cell and 95 times as much as an RVT cell, and then moves LVT cells to RVT. Data-path cells go before registers in each of the two steps. The registers (11,138 scan flops) and the 20 clock gates of the closed database are RVT with few exceptions (in run 026 one register moved from SLVT to LVT), so in practice only data-path cells change.
+The clock network, from ``clk`` through the tree's buffers and the clock gates to the register clock pins, keeps its cells, so insertion and skew are those of the closed database. Every other cell may change. The stage first moves SLVT cells to LVT, because in the closed database an SLVT cell leaks on average about 7 times as much as an LVT cell and 95 times as much as an RVT cell, and then moves LVT cells to RVT. Data-path cells go before registers in each of the two steps. The registers (11,138 scan flops) and the 72 clock gates of the closed database are RVT with few exceptions, so in practice only data-path cells change.
 
 Within a step the cells are taken in batches by their spare setup slack beyond the margin (100, 40, 20, 8 and 0 ps), and each batch is timed again. Where a batch breaks a margin, the stage undoes swaps in rounds until none is broken: first only as many of the batch's cells on each failing path as the lost slack calls for, then all of them with the batch's cells that load the path's nets, and last the batch's cells in the endpoint's fan-in. A batch that still breaks a margin after ten rounds is undone whole. A cell whose own swap was undone keeps its flavour for the rest of that step.
 
 Where the limit was met
 -----------------------
 
-In run 026 the stage stopped where the 8 ps setup margin in the split case was reached (+8.0 ps at SS on the worst path). ``7_vt_limit.rpt`` lists the 1,114 setup paths within 28 ps of slack (margin and 20 ps more) that keep SLVT cells, 738 SLVT cells in all, and the 455 other SLVT cells, each of which the stage tried to move to LVT and put back because a margin broke. The endpoint groups with the most such paths:
+In run 036 the stage stopped where the 8 ps setup margin in the split case was reached (+8.0 ps at SS on the worst path). ``7_vt_limit.rpt`` lists the setup paths within 28 ps of slack (margin and 20 ps more) that keep SLVT cells, by endpoint group; the largest groups:
 
-=============================================================  ======  ==========
-Endpoint registers                                             Paths   Worst
-=============================================================  ======  ==========
-output FIFO entries (``u_out.entries``)                        768     8.2 ps
-pointwise lane products (``lanes[*].u_pw_lane.product_*``)     98      8.1 ps
-output data (``u_out.out_data``)                               62      10.4 ps
-depthwise engine products (``u_dw_engine_*.products``)         56      8.0 ps
-requantizer sums and carries (``u_requant.units[*]...``)       42      9.0 ps
-tile scheduler row columns (``u_tile_sched.row_columns``)      28      9.5 ps
-others                                                         60      8.1 ps
-=============================================================  ======  ==========
+=============================================================  ======  ==========  ==========
+Endpoint registers                                             Paths   Worst       SLVT cells
+=============================================================  ======  ==========  ==========
+output FIFO entries (``u_out.entries``)                        940     8.1 ps      2,547
+requantizer product sums (``u_requant.units[*]...``)           74      8.2 ps      151
+output data (``u_out.out_data``)                               64      8.8 ps      166
+pointwise lane products (``lanes[*].u_pw_lane.product_1``)     55      8.0 ps      368
+pointwise lane products (``lanes[*].u_pw_lane.product_0``)     45      8.1 ps      349
+depthwise engine products (``u_dw_engine_*.products``)         59      8.1 ps      386
+=============================================================  ======  ==========  ==========
 
-These are the multiplier, requantizer and output-FIFO paths that set the clock at closure, so the SLVT cells that remain are those that the 909 ps period needs with the margin and the buses.
+A cell on many paths is counted in each group. These are the multiplier, requantizer and output-FIFO paths that set the clock at closure, so the SLVT cells that remain are those that the 909 ps period needs with the margin and the buses.
 
 Earlier databases
 -----------------

@@ -1,27 +1,27 @@
 name,figure,value
 dsc,bench_throughput_pct,98.3
-dsc,cell_area_um2,14336.1
+dsc,cell_area_um2,14336.3
 dsc,core_area_um2,40286.9
 dsc,die_area_um2,42065.5
 dsc,excepted_endpoints,0
 dsc,exceptions,2
-dsc,hold_slack_ns,0.005102
+dsc,hold_slack_ns,0.010952
 dsc,period_ns,0.909
-dsc,power_mw,89.0294
-dsc,setup_slack_ns,0.011722
+dsc,power_mw,92.0401
+dsc,setup_slack_ns,0.013472
 dsc,synth_cells,111588
-dsc,timed_endpoints,46472
-dsc,wire_length_um,542320
+dsc,timed_endpoints,46576
+dsc,wire_length_um,544789
 dsc_vt,bench_throughput_pct,98.3
-dsc_vt,cell_area_um2,14336.1
+dsc_vt,cell_area_um2,14336.3
 dsc_vt,core_area_um2,40286.9
 dsc_vt,die_area_um2,42065.5
 dsc_vt,excepted_endpoints,0
 dsc_vt,exceptions,2
-dsc_vt,hold_slack_ns,0.005041
+dsc_vt,hold_slack_ns,0.010952
 dsc_vt,period_ns,0.909
-dsc_vt,power_mw,88.0763
-dsc_vt,setup_slack_ns,0.008719
+dsc_vt,power_mw,91.1392
+dsc_vt,setup_slack_ns,0.008623
 dsc_vt,synth_cells,111588
-dsc_vt,timed_endpoints,46472
-dsc_vt,wire_length_um,542320
+dsc_vt,timed_endpoints,46576
+dsc_vt,wire_length_um,544789

@@ -2,45 +2,77 @@
 
 Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC's NPU. One pass runs a 3x3 depthwise and a 1x1 pointwise layer on signed INT8 data, up to 128 input and 64 output channels, skipping dead channels and skipped pixels. It is one flat block, `dsc` (top module `dsc_top`), in SystemVerilog for ASAP7 at 1.1 GHz (909 ps), with seven SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); integration notes are in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![final layout of run 026](runs/pictures/routed-026.png)
+![final layout of run 036, release 1.1](runs/pictures/routed-036.png)
 
-The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, a clock tree designed around the placement (clock gates split into regions of at most 40 um, SRAM clock pins in the register tree, a root buffer at the clock pin, branches balanced to one step, scan chains restitched leaf cluster by leaf cluster), global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
+The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, a clock tree designed around the placement (clock gates split into regions of at most 40 um, SRAM clock pins in the register tree, a root buffer at the clock pin, branches balanced to one step, scan chains restitched leaf cluster by leaf cluster), global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that splits nets whose slew nears the limit, repairs and reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
 
-**Release 1.0** is commit 7292491, tagged v1.0. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** on both levels, `dsc` with 29 groups passed and `dsc_vt` with 30, nothing open or pending, with every part of the target passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing (run 028, 58 min). It judged the databases that run 026 built from an empty build at 14 threads (about 3 h 30 min to the final database) with the flow of commit ae7e5a1, which the later commits leave unchanged: every stage found its inputs unchanged. The release runs of run 027 (commit 83d5dd0) gave the same verdicts and figures. Open: a rebuild of the release from an empty build fails sign-off on the port registers' clock skew (run 030), the register clock spread (92.6 ps at SS against an aim of about 60) and CI's time (over its 20-minute aim); see below.
+**Release 1.1** is the commit tagged v1.1. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** on both levels, `dsc` with 28 groups passed and `dsc_vt` with 29, nothing open or pending, with every part of the target passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing (run 037, @@T037). It judged the databases of run 036, whose `make signoff ... --record` built the ECO, Vt repair, final and Vt stages and the views at 14 threads on the stages that run 033 had built from an empty build folder at 14 threads up to the detailed route, and passed on both levels. Release 1.1 keeps release 1.0's function and changes its physical design: a clock tree designed around the placement, the ECO stage's slew split, and the records. It meets every target of release 1.0, with a register clock spread of 52.7 ps at SS (92.6 in release 1.0) and 1,284 hold buffers (3,659); its clock network draws 3 mW more. See the table below and runs/036 and 037.
+
+**Release 1.0** is commit 7292491, tagged v1.0. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on both levels on the databases that run 026 built from an empty build at 14 threads (run 028). A rebuild of its flow from an empty build failed sign-off on the port registers' clock skew (run 030); release 1.1 replaces it.
+
+## Release 1.1 against release 1.0
+
+Release 1.0's figures come from run 026's databases (sign-off in runs 026 to 028, clock report in run 027), release 1.1's from run 036's (sign-off in runs 036 and 037, which gave the same figures). "Vt" is the Vt stage's database (`dsc_vt`).
+
+| Figure | Release 1.0 | Release 1.1 | Runs |
+| --- | --- | --- | --- |
+| register and SRAM clock late spread, SS / FF (scripts/report_clock.tcl, extracted routed wires) | 92.6 / 83.1 ps | 52.7 / 55.6 ps | 027; 036 |
+| mean clock insertion, SS / FF | 431.6 / 266.3 ps | 377.2 / 241.5 ps | 027; 036 |
+| late insertion, SS | 387.0 to 479.6 ps | 349.0 to 401.7 ps | 027; 036 |
+| global skew with derates, SS / FF | 147.0 / 114.8 ps | 103.2 / 84.6 ps | 027; 036 |
+| sign-off clock latency at SS, clock skew | 402.2, 84.6 ps | 348.4, 48.8 ps | 028; 036 |
+| port registers from the mean clock arrival (limit 45.45 ps) | 42.1 ps | 17.7 ps | 028; 036 |
+| clock slew at TT (limit 60 ps) | 51.9 ps | 42.3 ps | 028; 036 |
+| hold buffers: clock tree, global route, repair, ECO (total) | 2,000, 143, 1,133, 383 (3,659) | 738, 21, 304, 221 (1,284) | 026; 033, 036 |
+| setup func at SS: final / Vt | +11.7 / +8.7 ps | +13.5 / +8.6 ps | 028; 036 |
+| setup func at FF: final / Vt | +170.7 / +170.9 ps | +170.5 / +160.2 ps | 028; 036 |
+| hold func at SS: final / Vt | +36.5 / +36.4 ps | +28.6 / +28.6 ps | 028; 036 |
+| hold func at FF: final / Vt | +5.1 / +5.0 ps | +11.0 / +11.0 ps | 028; 036 |
+| setup shift at SS / FF, final | +4,520 / +4,711 ps | +4,546.8 / +4,711.5 ps | 028; 036 |
+| hold shift | as func | as func | 028; 036 |
+| R14, buses on every reserved M7 track: worst setup at SS, hold at FF, final / Vt | +8.3, +4.1 / passed | +8.2, +8.1 / +4.7, +8.1 ps | 028; 036 |
+| power on the workload: final / Vt (clock network) | 89.0 / 88.1 mW (9.9) | 92.0 / 91.1 mW (13.1) | 028; 036 |
+| cell leakage at TT: final / Vt | 187.1 / 35.0 uW | 190.3 / 43.6 uW | 028; 036 |
+| Vt mix, final: SLVT, LVT, RVT | 15.15%, 7.73%, 77.12% | 15.49%, 8.52%, 75.99% | 028; 036 |
+| Vt mix, Vt stage: SLVT, LVT, RVT | 1.09%, 7.85%, 91.06% | 1.66%, 8.69%, 89.66% | 028; 036 |
+| static IR drop, VDD / VSS, final | 0.83% / 0.77% | 1.02% / 1.12% | 028; 036 |
+| placed cells, cell area | 109,878, 14,336.1 um2 | 108,035, 14,336.3 um2 | 028; 036 |
+| ECO stage: cells added, route time, markers | 408 (383 hold buffers), 70 min 36 s, 0 after 6 passes | 268 (221 hold buffers, 30 split, 17 slew buffers), 78 min 19 s, 0 after 6 passes | 026; 036 |
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| setup at SS, func | 909 ps, slack >= 0 | +11.7 ps | run 028 (release), as run 026 |
-| setup at FF, func | slack >= 0 | +170.7 ps (+119.3 ps at TT) | run 028 (release), as run 026 |
-| hold at SS and FF, func | >= 0 | +36.5 ps at SS, +18.7 ps at TT, +5.1 ps at FF | run 028 (release), as run 026 |
-| shift at 10 ns | setup and hold >= 0 | setup +4,520 ps at SS, +4,711 ps at FF; hold as in func | run 028 (release), as run 026 |
-| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +8.7 ps at SS, +170.9 ps at FF; hold +36.4 ps at SS, +5.0 ps at FF; shift as in func | run 028 (release), as run 026 |
-| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +8.3 ps at SS (split case; +9.9 without buses), worst hold +4.1 ps at FF (split case) on the final database; passed on the Vt database too | run 028 (scripts/reserved_track_timing.sh), as run 026 |
-| throughput (workload) | >= 90% of the bound | 98.3% | run 028 (release; bench `case=workload`), as run 026 |
-| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | run 028 (release), as run 026 |
-| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | run 028 (release), as run 026 |
-| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | run 028 (release), as run 026 |
-| equivalence, RTL match | proved | passed | run 028 (release), as run 026 |
-| cells | about 50,000 placed in the requirement; about 100,000 in the plan, corrected for 16 lanes after the first synthesis (see Size) | 111,588 synthesized (13,358.5 um2); 109,878 placed, without taps and fill | runs 002, 008, 026, 028 |
-| utilization | 53% at the start | 52.98% at the start, 53.78% routed | runs 008, 026, 028 |
-| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in runs 026 to 028 |
-| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops; shift passes through all eight on the routed netlist | run 028, as run 026 |
-| reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | run 028, as run 026 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.15% SLVT, 7.73% LVT, 77.12% RVT on the final database; 1.09% SLVT, 7.85% LVT, 91.06% RVT after the Vt stage | run 028, as run 026 |
-| leakage at TT | reported | 187.1 uW of cells (SLVT 166.1) on the final database, 35.0 uW after the Vt stage; 902.3 uW of macros (estimate) | run 028, as run 026 |
-| clock insertion, skew | reported; spread about 60 ps at SS | late arrivals 387.0 to 479.6 ps at SS (mean 431.6), late spread 92.6 ps, global skew 147.0 ps with OCV; 237.7 to 320.8 ps at FF (mean 266.3), late spread 83.1 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 402.2 ps at SS, skew 84.6 ps | run 026's database, scripts/report_clock.tcl in runs 027 and 028; sign-off runs 026 to 028 |
-| clock slew at TT | 60 ps at register clock pins | 51.9 ps | run 028 (release), as run 026 |
-| registers at ports | within 5% of the period of the mean clock arrival | 42.1 ps against 45.45 (sign-off's port skew); 47.7 ps in a rebuild from an empty build, which failed | run 028 (release), as run 026; run 030 |
-| static IR drop | 2% per rail | VDD 0.83% (5.84 mV), VSS 0.77% (5.38 mV) on the final database, which leaves 1.17% to the levels above; VDD 0.83% (5.81 mV), VSS 0.76% (5.35 mV) on the Vt database; VSS read 0.99% (6.91 mV) on run 020's database with the same grid | run 028 (release; sign-off's log of each rail), as run 027; run 020 |
-| DRC | clean | passed, 90 of 450 windows | run 028 (release), as run 026 |
-| LVS | clean | passed | run 028 (release), as run 026 |
-| slew | Liberty limits | passed (0 over at SS and FF); 20 pins over at FF in run 024, before the ECO stage's 20% margin | run 028 (release), as run 026 |
-| routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | run 028 (release), as run 026 |
-| power (workload) | reported | 89.0 mW (88.1 mW after the Vt stage) | run 028 (release), as run 026 |
+| setup at SS, func | 909 ps, slack >= 0 | +13.5 ps | runs 036 and 037 (release) |
+| setup at FF, func | slack >= 0 | +170.5 ps (+126.6 ps at TT) | runs 036 and 037 |
+| hold at SS and FF, func | >= 0 | +28.6 ps at SS, +21.8 ps at TT, +11.0 ps at FF | runs 036 and 037 |
+| shift at 10 ns | setup and hold >= 0 | setup +4,546.8 ps at SS, +4,711.5 ps at FF; hold as in func | runs 036 and 037 |
+| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +8.6 ps at SS, +160.2 ps at FF; hold +28.6 ps at SS, +11.0 ps at FF; shift as in func | runs 036 and 037 |
+| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +8.2 ps at SS (split case; +13.0 without buses), worst hold +8.1 ps at FF (split case) on the final database; on the Vt database +4.7 ps at SS (split case; +8.1 without buses) and +8.1 ps at FF | run 036 (scripts/reserved_track_timing.sh), as run 037 |
+| throughput (workload) | >= 90% of the bound | 98.3% | runs 036 and 037 (bench `case=workload`) |
+| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | runs 036 and 037 |
+| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | runs 036 and 037 |
+| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | runs 036 and 037 |
+| equivalence, RTL match | proved | passed | runs 036 and 037 |
+| cells | about 50,000 placed in the requirement; about 100,000 in the plan, corrected for 16 lanes after the first synthesis (see Size) | 111,588 synthesized (13,358.5 um2); 108,035 placed, without taps and fill | runs 002, 008, 033, 036 |
+| utilization | 53% at the start | 52.98% at the start, 53.78% routed | runs 008, 036 |
+| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in runs 036 and 037 |
+| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops, restitched by clock leaf; shift passes through all eight on the routed netlist | runs 036 and 037 |
+| reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | runs 036 and 037 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 15.49% SLVT, 8.52% LVT, 75.99% RVT on the final database; 1.66% SLVT, 8.69% LVT, 89.66% RVT after the Vt stage | runs 036 and 037 |
+| leakage at TT | reported | 190.3 uW of cells (SLVT 166.9) on the final database, 43.6 uW after the Vt stage; 902.3 uW of macros (estimate) | runs 036 and 037 |
+| clock insertion, skew | late spread at most 60 ps at SS on the routed wires; mean insertion at most 400 ps at SS and 260 ps at FF (specification, clock tree) | late arrivals 349.0 to 401.7 ps at SS (mean 377.2), late spread 52.7 ps, global skew 103.2 ps with OCV; 210.6 to 266.2 ps at FF (mean 241.5), late spread 55.6 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 348.4 ps at SS, skew 48.8 ps | run 036's database, scripts/report_clock.tcl in run 036; sign-off runs 036 and 037 |
+| clock slew at TT | 60 ps at register clock pins | 42.3 ps | runs 036 and 037 |
+| registers at ports | within 5% of the period of the mean clock arrival | 17.7 ps against 45.45 (sign-off's port skew) | runs 036 and 037 |
+| hold buffers | fewer than release 1.0's 3,659 (specification, clock tree) | 1,284: 738 in the clock-tree stage, 21 at global route, 304 in the repair stage, 221 in the ECO stage | runs 033 and 036 |
+| static IR drop | 2% per rail | VDD 1.02% (7.13 mV), VSS 1.12% (7.83 mV) on the final database, which leaves 0.88% to the levels above; VDD 1.01% (7.08 mV), VSS 1.11% (7.80 mV) on the Vt database | runs 036 and 037 (sign-off's log of each rail) |
+| DRC | clean | passed, 258 rules of the deck, 0 markers | runs 036 and 037 |
+| LVS | clean | passed | runs 036 and 037 |
+| slew | Liberty limits | passed (0 over at SS and FF); 33 scan-enable pins over at FF in run 035, before the ECO stage judged slew on the extracted wires | runs 036 and 037; run 035 |
+| routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | runs 036 and 037 |
+| power (workload) | reported | 92.0 mW (91.1 mW after the Vt stage), of which the clock network 13.1 mW | runs 036 and 037 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 026 recorded the sign-off figures of both levels (runs/signoff.csv), and the release runs 027 and 028 gave the same figures on the same databases. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 036 recorded the sign-off figures of both levels of release 1.1 (runs/signoff.csv), and the release run 037 compared its figures with them; release 1.0's were recorded by run 026. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
 
 ## RTL freeze
 
@@ -58,7 +90,7 @@ The RTL is frozen at commit 7de68dc. The runs after it called for no RTL change,
 
 The requirement estimates about 50,000 placed cells, and the plan first budgeted about 6,000 um2 of cells to match. The requirement accepts 12 to 16 lanes, but the pointwise banks' capacity fixes 16: a bank word holds one pair's weights for eight lanes, a bank has 256 words, and 64 outputs need 64/LANES groups of up to 64 pair words each, so fewer than 16 lanes do not hold a layer's weights (the specification's units section). The first synthesis of the full RTL gave 99,034 cells (run 002), and the plan was corrected to about 100,000: the flops and multipliers of sixteen lanes, two depthwise engines and ten requantization units make most of the difference, and the kept prefix adders most of the later growth (run 008).
 
-By unit, run 026's synthesized netlist against the shares in which the specification's floorplan divides the logic width (control 6,000, depthwise 6,000, each half of the lanes 8,000, and the east band with lanes 8 to 15, the requantizer and the output FIFO 15,000):
+By unit, run 026's synthesized netlist (run 033's, release 1.1's, is the same) against the shares in which the specification's floorplan divides the logic width (control 6,000, depthwise 6,000, each half of the lanes 8,000, and the east band with lanes 8 to 15, the requantizer and the output FIFO 15,000):
 
 | Unit | Plan (cells) | Cells | Flops | Area (um2) |
 | --- | --- | --- | --- | --- |
@@ -77,15 +109,17 @@ By unit, run 026's synthesized netlist against the shares in which the specifica
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty; run 026's views (GDS, LEF with 1,265 reserved M7 tracks free and 270 pin shapes clear, netlist, both modes' SDC, SPEF and late and early Liberty at SS and FF, and the bus-loaded SPEF and Liberty) pass the port-timing check, worst difference 0.01 ps at SS and FF over 490 figures each. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which splits nets whose extracted slew nears the limit and reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty; run 036's views (GDS, LEF with 1,265 reserved M7 tracks free and 270 pin shapes clear, netlist, both modes' SDC, SPEF and late and early Liberty at SS and FF, and the bus-loaded SPEF and Liberty) pass the port-timing check, worst difference 0.00 ps at SS and FF over 490 figures each. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Release 1.0 does not rebuild to SIGNOFF PASS. `make signoff NUM_CORES=14` on a clean clone of commit c894953 (the release's flow) with an empty build, on another machine of the same kind, failed on both levels on sign-off's port skew at FF alone: one requantizer register of 384 stood 47.7 ps from the mean clock arrival against the limit of 45.45 ps, where run 026's databases give 42.1 ps. Every other group and own check passed. The Vt repair stage had moved that register's leaf buffer to SLVT, which was not enough. The rebuild is a different layout from the clock tree on (3,147 hold buffers after the tree against 2,000), and where the two builds part was not traced. See runs/030-rebuild-of-release-1.0.rst. On this machine, builds repeat run 026's databases byte for byte through the repair stage at any thread count, so the builds most likely parted on their machines (run 032). In the current flow the port registers' arrival is set by the tree's balance, and the margins against a rebuild are derived in the specification (Margins against a rebuild).
-- Release 1.1 is not made yet. Its clock structure (doc/plan.rst, clock tree) is in the flow from commit 85c8d50: on run 026's placement it gave a late spread of 39.1 ps at the clock-tree stage and 50.5 ps at global route on the placement and global-route estimates, mean insertion 403.2 and 416.9 ps at SS, and 614 and 21 hold buffers in those stages, against 101.9 ps and 2,000 hold buffers for run 026's own tree at that stage (runs 029 and 026; records of runs 031 and 029). None of it has been routed yet. Release 1.0's tree spreads by 92.6 ps at SS on its routed wires (run 027), where the requantizer's one gate spanned the die's width, the port's driver drove the wire to a root near the centre (107 to 124 ps), and the gates' shallow tree shifted whole branches by up to 20 ps. An empty build of the current flow at the release thread count (run 033) has reached the detailed route with 0 markers: on its routed wires the late spread is 51.1 ps at SS and 53.9 ps at FF, mean insertion 376.7 and 241.2 ps, with 1,063 hold buffers up to that stage. The ECO, Vt repair and final stages, both sign-off levels, the Vt stage and the release runs have not run on it.
+- No one `make signoff` has yet run release 1.1 from an empty build folder to the views. Run 033 built the stages from synthesis to the detailed route from an empty folder at 14 threads (`make stitch`, `make repair`, `make route`), and run 036's `make signoff` built the rest on them with every earlier stage's key unchanged. Builds at one thread count on this machine repeat each other byte for byte through the repair stage (run 032), but the detailed route, ECO and later stages were not built twice. Release 1.0's rebuild on another machine (run 030) parted from run 026 from the clock tree on; release 1.1's port skew of 17.7 ps and setup of +13.5 ps at SS leave the margins that the specification derives from that spread (Margins against a rebuild), which a rebuild has not yet tested.
+- The ECO stage still reroutes every signal net after its repair (78 min 19 s and 38.7 GB in run 036), which would not serve a small fix after hand-off. Two attempts to route only the changed nets failed (run 034): the detailed router holds every wire it is given fixed for its first three passes and visits the whole die in the first, so new hold buffers under unchanged M2 wires gave 1,387 markers, and opening 3,915 nets around them left 1,049 markers before an unrelated scan-enable pin lost its access point (DRT-1231). The third attempt (pin access once before the route, then only the changed nets and the unchanged nets whose M1 or M2 wires lie over a new cell's pins, each restart after DRT-1231 without pin access) is written but has not run: a trial route takes 33 to 38 GB, and the machine's 47 GB could not hold it beside the release runs.
+- The clock network draws more power than release 1.0's: 13.1 mW of the workload's 92.0 mW against 9.9 of 89.0 mW (sign-off's clock power, runs 036 and 028). The tree has 1,021 clock buffers, most of them BUFx16f and BUFx24, and 493 BUFx2 balancing buffers (1.0 mW), against 905 buffers of BUFx8 to BUFx24; the specification left out BUFx8 and BUFx4 to keep branch slews and placement shifts down (clock tree section). Hold buffers draw 0.14 mW against 0.42 mW (sign-off's power of each instance).
+- Cell leakage after the Vt stage is 43.6 uW against 35.0 uW in release 1.0, with 1.66% SLVT cells against 1.09%; why the Vt stage keeps more SLVT cells on this layout was not traced.
+- The static IR drop's worst rail is VSS at 1.12% (7.83 mV) against 0.83% on VDD in release 1.0, leaving 0.88% of the 2% to the levels above; the grid is unchanged, and where the drop rose was not traced.
 - CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
-- The ECO stage reroutes every signal net after its repair (70 min 36 s and 39.0 GB in run 026), which would not serve a small fix after hand-off. Two attempts to route only the changed nets failed (run 034): the detailed router holds every wire it is given fixed for its first three passes and visits the whole die in the first, so new hold buffers under unchanged M2 wires gave 1,387 markers, and opening 3,915 nets around them left 1,049 markers before an unrelated scan-enable pin lost its access point (DRT-1231). A third attempt (pin access first, then opening only the nets whose M2 wires cover a new cell's pins) has not run.
 - The kept prefix adders cost about 12,500 cells. 3,513 of their carry and group-propagate nodes drive nothing in the synthesized netlist; placement removes all but 447, which stay in the final database (run 026's netlists).
 - Four mutants survive, none of which changes a port in any cycle or, for one, more than the latency of the first tile request (see the test plan in the specification).
 
@@ -103,7 +137,7 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 | `make views` | hand-off views of the Vt stage's database in build/views: GDS, LEF with the reserved M7 tracks open, Liberty (a late and an early model) and SPEF at SS and FF, scan netlist, the SDC of each mode, and the bus-loaded SPEF and Liberty |
 | `make port-timing` | the hand-off models' port timing against the block's own at SS and FF |
 | `make repair` | the repair stage on the global route: slew and load with 10% margin, hold with 15 ps, on the global route's parasitics, before the detailed route (`make route`) |
-| `make eco` | the ECO stage on the detailed route: repair on extracted parasitics (slew and load with 20% margin, setup 12 ps, hold 15 ps), then every signal net rerouted from its guides |
+| `make eco` | the ECO stage on the detailed route: nets of 8 loads or more whose extracted slew lies within 20% of the limit split in two, repair on extracted parasitics (slew and load with 20% margin, setup 12 ps, hold 15 ps), then every signal net rerouted from its guides |
 | `make vt-repair` | the Vt repair stage on the ECO stage's extracted wires: the clock buffers of registers on port paths far from the mean clock arrival, the drivers of slew misses, hold misses, then setup with buses on the reserved M7 tracks, by swaps to twins of another flavour that move no wire |
 | `make vt` | the Vt stage on the final database |
 | `make cases` | writes tests/cases from model/gen_cases.py |
