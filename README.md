@@ -6,7 +6,7 @@ Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC'
 
 The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, a clock tree designed around the placement (clock gates split into regions of at most 40 um, SRAM clock pins in the register tree, a root buffer at the clock pin, branches balanced to one step, scan chains restitched leaf cluster by leaf cluster), global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that splits nets whose slew nears the limit, repairs and reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
 
-**Release 1.1** is the commit tagged v1.1. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** on both levels, `dsc` with 28 groups passed and `dsc_vt` with 29, nothing open or pending, with every part of the target passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing (run 037, @@T037). It judged the databases of run 036, whose `make signoff ... --record` built the ECO, Vt repair, final and Vt stages and the views at 14 threads on the stages that run 033 had built from an empty build folder at 14 threads up to the detailed route, and passed on both levels. Release 1.1 keeps release 1.0's function and changes its physical design: a clock tree designed around the placement, the ECO stage's slew split, and the records. It meets every target of release 1.0, with a register clock spread of 52.7 ps at SS (92.6 in release 1.0) and 1,284 hold buffers (3,659); its clock network draws 3 mW more. See the table below and runs/036 and 037.
+**Release 1.1** is the commit tagged v1.1. On its flow and constraints (commit 6b727c5, which the tagged commit changes only in records), `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** on both levels, `dsc` with 29 groups passed and `dsc_vt` with 30, nothing open or pending, with every part of the target passing: R14's bus-loaded timing on both databases, scan shift through all eight chains, the four-state reset simulation, the reserved M7 tracks, the Vt mix, and the hand-off models' port timing (run 037, 55 min). It judged the databases of run 036, whose `make signoff ... --record` built the ECO, Vt repair, final and Vt stages and the views at 14 threads on the stages that run 033 had built from an empty build folder at 14 threads up to the detailed route, and passed on both levels. Release 1.1 keeps release 1.0's function and changes its physical design: a clock tree designed around the placement, the ECO stage's slew split, and the records. It meets every target of release 1.0, with a register clock spread of 52.7 ps at SS (92.6 in release 1.0) and 1,284 hold buffers (3,659); its clock network draws 3 mW more. See the table below and the records of runs 035 to 037.
 
 **Release 1.0** is commit 7292491, tagged v1.0. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on both levels on the databases that run 026 built from an empty build at 14 threads (run 028). A rebuild of its flow from an empty build failed sign-off on the port registers' clock skew (run 030); release 1.1 replaces it.
 
@@ -72,7 +72,7 @@ Release 1.0's figures come from run 026's databases (sign-off in runs 026 to 028
 | routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | runs 036 and 037 |
 | power (workload) | reported | 92.0 mW (91.1 mW after the Vt stage), of which the clock network 13.1 mW | runs 036 and 037 |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 036 recorded the sign-off figures of both levels of release 1.1 (runs/signoff.csv), and the release run 037 compared its figures with them; release 1.0's were recorded by run 026. The project's CI passed in 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 036 recorded the sign-off figures of both levels of release 1.1 (runs/signoff.csv), and the release run 037 compared its figures with them; release 1.0's were recorded by run 026. The project's CI passed in 1,246 s (20 min 46 s) on the last landing (commit 83a0008), over the 20 minutes it aims at.
 
 ## RTL freeze
 
@@ -117,7 +117,7 @@ Open:
 - The clock network draws more power than release 1.0's: 13.1 mW of the workload's 92.0 mW against 9.9 of 89.0 mW (sign-off's clock power, runs 036 and 028). The tree has 1,021 clock buffers, most of them BUFx16f and BUFx24, and 493 BUFx2 balancing buffers (1.0 mW), against 905 buffers of BUFx8 to BUFx24; the specification left out BUFx8 and BUFx4 to keep branch slews and placement shifts down (clock tree section). Hold buffers draw 0.14 mW against 0.42 mW (sign-off's power of each instance).
 - Cell leakage after the Vt stage is 43.6 uW against 35.0 uW in release 1.0, with 1.66% SLVT cells against 1.09%; why the Vt stage keeps more SLVT cells on this layout was not traced.
 - The static IR drop's worst rail is VSS at 1.12% (7.83 mV) against 0.83% on VDD in release 1.0, leaving 0.88% of the 2% to the levels above; the grid is unchanged, and where the drop rose was not traced.
-- CI's time: 1,506 s (25 min 6 s) on the last landing (commit 83d5dd0), over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
+- CI's time: 1,246 s (20 min 46 s) on the last landing (commit 83a0008) and 1,506 s on commit 83d5dd0's, over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
 - The kept prefix adders cost about 12,500 cells. 3,513 of their carry and group-propagate nodes drive nothing in the synthesized netlist; placement removes all but 447, which stay in the final database (run 026's netlists).
