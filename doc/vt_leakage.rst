@@ -6,32 +6,32 @@ Jeonju-DSC is closed with whatever threshold flavours the flow needs, and its le
 Results
 -------
 
-Release 1.1 (commit db9959a) hands over the Vt database of run 036. The stage ran on that run's final database, whose stages up to the detailed route were built from an empty build folder (run 033), and both levels signed off there with ``--record`` (run 036) and with ``--release`` (run 037). Leakage is given by ``scripts/report_leakage.tcl`` and the mix by ``scripts/report_vt.tcl``:
+Release 1.2 (commit 1ab23db) hands over the Vt database of run 043, which one ``make signoff`` built from an empty build folder with ``--record`` and which then passed on both levels with ``--release``. Leakage is given by ``scripts/report_leakage.tcl`` and the mix by ``scripts/report_vt.tcl``:
 
 =========  ================  ================  ===================  ===================
 Flavour    Cells, final      Cells, Vt stage   Leakage at TT,       Leakage at TT,
-           (run 036)         (run 036)         final (run 036)      Vt stage (run 036)
+           (run 043)         (run 043)         final (run 043)      Vt stage (run 043)
 =========  ================  ================  ===================  ===================
-SLVT       16,732 (15.49%)   1,788 (1.66%)     166.9 uW             18.9 uW
-LVT        9,208 (8.52%)     9,385 (8.69%)     14.7 uW              14.4 uW
-RVT        82,095 (75.99%)   96,862 (89.66%)   8.7 uW               10.3 uW
-cells      108,035           108,035           190.3 uW             43.6 uW
+SLVT       16,169 (16.47%)   922 (0.94%)       168.1 uW             9.8 uW
+LVT        9,063 (9.23%)     10,197 (10.39%)   10.7 uW              11.8 uW
+RVT        72,954 (74.30%)   87,067 (88.68%)   8.2 uW               9.7 uW
+cells      98,186            98,186            187.0 uW             31.3 uW
 macros                                         902.3 uW (estimate)  902.3 uW (estimate)
 =========  ================  ================  ===================  ===================
 
-Cell leakage falls from 190.3 to 43.6 uW, by 77%, and the mix ends far inside its limits. Release 1.0 (run 026) went from 187.1 to 35.0 uW with 1.09% SLVT left; release 1.1 keeps 591 more SLVT cells, on the paths listed below. The macro figure comes from the fakeram models' single typical view and is an estimate, since those models give no leakage at the process corners. The stage does not change it. Slack at each point:
+Cell leakage falls from 187.0 to 31.3 uW, by 83%, which meets the target of at most 35.0 uW after the stage (release 1.0's result). Release 1.0 (run 026) went from 187.1 to 35.0 uW with 1.09% SLVT left, and release 1.1 (run 036) from 190.3 to 43.6 uW with 1.66% (1,788 SLVT cells, 18.9 uW). The macro figure comes from the fakeram models' single typical view and is an estimate, since those models give no leakage at the process corners. The stage does not change it. Sign-off's leakage with the macros is 0.9361 mW on the Vt database, within the Vt level's goal of 0.9373 mW. Slack at each point:
 
 =====================================================  ==========  ==========  ==========  ==========
 Database and timing                                    Setup SS    Hold SS     Setup FF    Hold FF
 =====================================================  ==========  ==========  ==========  ==========
-final, sign-off (``func``, run 036)                    +13.5 ps    +28.6 ps    +170.5 ps   +11.0 ps
-final, R14 split case (scripts/reserved_track_timing)  +8.2 ps     +25.7 ps    +158.9 ps   +8.1 ps
-Vt stage, its own timing (split case, both modes)      +8.0 ps     +25.7 ps    +156.4 ps   +8.1 ps
-Vt stage, R14 split case (same script)                 +4.7 ps     +25.7 ps    +148.6 ps   +8.1 ps
-Vt stage, sign-off (``func``, run 036)                 +8.6 ps     +28.6 ps    +160.2 ps   +11.0 ps
+final, sign-off (``func``, run 043)                    +13.2 ps    +42.5 ps    +153.3 ps   +13.5 ps
+final, R14 split case (scripts/reserved_track_timing)  +6.0 ps     +38.5 ps    +146.3 ps   +9.9 ps
+Vt stage, its own timing (split case, both modes)      +4.1 ps     +38.5 ps    +142.7 ps   +9.9 ps
+Vt stage, R14 split case (same script)                 +6.1 ps     +38.5 ps    +144.1 ps   +9.9 ps
+Vt stage, sign-off (``func``, run 043)                 +10.3 ps    +42.5 ps    +151.0 ps   +13.5 ps
 =====================================================  ==========  ==========  ==========  ==========
 
-R14's check passed on the Vt database as well, but its split case reads 4.7 ps of setup at SS where the stage's own timing of the same case read 8.0 ps. Both read the same extraction. The check loads one corner a session, and the port budgets then count from another register (``u_out.entries[14][5]`` against ``u_walker.columns_left[63]``, since the register nearest the mean clock arrival is chosen over the corners loaded), which in the split case is clocked 3.5 ps later. The path from ``out_ready`` into ``u_out.credit_return`` therefore reads 4.7 ps in the check and 8.2 ps in a two-corner session of the stage (run 040, on a rebuild of this database that is byte for byte the same). Power on the workload falls from 92.04 to 91.14 mW (sign-off, leakage at TT 1.11 to 0.95 mW with the macros). Run 037 (``make signoff`` with ``--release`` in a working tree of commit 773817b, on the same databases) repeated the sign-off figures of this section.
+The worst setup path in the split case is the port path from ``in_valid`` into ``u_decoder.head_data[81]``. It was under the 9 ps setup margin before the stage, whose timing read +4.0 ps at the start, so the stage could take at most 0.1 ps from it. Here R14's check reads the path 2.0 ps better than the stage's two-corner timing, since the two sessions count the port budgets from different registers (in release 1.1 it read 3.5 ps worse, run 040). Power on the workload falls from 77.97 to 76.94 mW (sign-off, leakage at TT 1.106 to 0.936 mW with the macros).
 
 The Vt stage
 ------------
@@ -57,18 +57,20 @@ Within a step the cells are taken in batches by their spare setup slack beyond t
 Where the limit was met
 -----------------------
 
-In run 036 the stage stopped where the 8 ps setup margin in the split case was reached (+8.0 ps at SS on the worst path). ``7_vt_limit.rpt`` lists the setup paths within 28 ps of slack (margin and 20 ps more) that keep SLVT cells, by endpoint group; the largest groups:
+In run 043 the stage stopped where the 9 ps setup margin in the split case was reached, apart from the decoder's ``head_data`` port paths, which were under it before the stage. The output FIFO's entries are named ``u_out.slots[*].word`` since the entry gates of release 1.2 (``u_out.entries`` before). ``7_vt_limit.rpt`` lists the setup paths within 29 ps of slack (margin and 20 ps more) that keep SLVT cells, by endpoint group; the largest groups, with release 1.1's (run 036, 8 ps margin, 28 ps listed) beside them:
 
-=============================================================  ======  ==========  ==========
-Endpoint registers                                             Paths   Worst       SLVT cells
-=============================================================  ======  ==========  ==========
-output FIFO entries (``u_out.entries``)                        940     8.1 ps      2,547
-requantizer product sums (``u_requant.units[*]...``)           74      8.2 ps      151
-output data (``u_out.out_data``)                               64      8.8 ps      166
-pointwise lane products (``lanes[*].u_pw_lane.product_1``)     55      8.0 ps      368
-pointwise lane products (``lanes[*].u_pw_lane.product_0``)     45      8.1 ps      349
-depthwise engine products (``u_dw_engine_*.products``)         59      8.1 ps      386
-=============================================================  ======  ==========  ==========
+=============================================================  ===========================  ===========================
+Endpoint registers                                             Release 1.2: paths, worst,   Release 1.1: paths, worst,
+                                                               SLVT cells                   SLVT cells
+=============================================================  ===========================  ===========================
+output FIFO entries (``u_out.slots[*].word``)                  344, 9.1 ps, 1,410           940, 8.1 ps, 2,547
+decoder header (``u_decoder.head_data``)                       81, 4.1 ps, 84               not listed
+requantizer product sums (``u_requant.units[*]...``)           70, 9.1 ps, 120              74, 8.2 ps, 151
+output data (``u_out.out_data``)                               62, 9.2 ps, 338              64, 8.8 ps, 166
+pointwise lane products (``lanes[*].u_pw_lane.product_1``)     55, 9.0 ps, 251              55, 8.0 ps, 368
+pointwise lane products (``lanes[*].u_pw_lane.product_0``)     46, 9.0 ps, 215              45, 8.1 ps, 349
+depthwise engine products (``u_dw_engine_*.products``)         48, 9.2 ps, 209              59, 8.1 ps, 386
+=============================================================  ===========================  ===========================
 
 A cell on many paths is counted in each group. These are the multiplier, requantizer and output-FIFO paths that set the clock at closure, so the SLVT cells that remain are those that the 909 ps period needs with the margin and the buses.
 

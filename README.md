@@ -2,7 +2,7 @@
 
 Jeonju-DSC is the pruned depthwise-separable convolution engine of a camera SoC's NPU. One pass runs a 3x3 depthwise and a 1x1 pointwise layer on signed INT8 data, up to 128 input and 64 output channels, skipping dead channels and skipped pixels. It is one flat block, `dsc` (top module `dsc_top`), in SystemVerilog for ASAP7 at 1.1 GHz (909 ps), with seven SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); integration notes are in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![final layout of run 036, release 1.1](runs/pictures/routed-036.png)
+![final layout of run 043, release 1.2](runs/pictures/routed-043.png)
 
 The flow runs from synthesis to GDS in stages keyed on their inputs: synthesis, floorplan with a fixed pin map, scan replacement, power grid, placement, scan stitching, a clock tree built around the placement (every register in a region of at most 40 um and 120 registers under a clock gate or a matched buffer, a trunk from a root buffer at the clock pin to the region heads with the heads split at the median, region trees below them with buffers sized by load, SRAM clock pins in the register tree, branches balanced to one step, scan chains restitched leaf cluster by leaf cluster), global route, a repair stage with the route's margins, detailed route, an ECO stage on the extracted wires that splits nets whose slew nears the limit, repairs and reroutes every signal net, a Vt repair stage whose swaps move no wire, and the final stage. A Vt stage (`dsc_vt`) then recovers leakage on the final database by Vt swaps.
 
@@ -12,7 +12,7 @@ A release is its commit: the repository has no tags, and each release below is n
 
 **Release 1.0** is commit 7292491. On it, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on both levels on the databases that run 026 built from an empty build at 14 threads (run 028). A rebuild of its flow from an empty build failed sign-off on the port registers' clock skew (run 030); release 1.1 replaces it.
 
-**Release 1.2** is in progress and has no commit of its own yet: power recovery without giving up any target or release 1.1's clock figures. On the present RTL and flow it has been judged up to global route only, and no full build or sign-off has run on it. What has changed since release 1.1:
+**Release 1.2** is commit 1ab23db, power recovery that keeps every target and release 1.1's clock figures. Its flow and constraints are those of commit 62bca87; 1ab23db adds only the recorded sign-off figures. Run 043's `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, in a clean clone of 62bca87 with a new, empty build folder, built every stage from synthesis, the Vt stage and the views at 14 threads and gave **SIGNOFF PASS** on both levels with every own check passing (3 h 45 min). In a clean checkout of 1ab23db, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` on that build found every stage's inputs unchanged and gave SIGNOFF PASS on both levels, `dsc` with 29 groups passed and `dsc_vt` with 30, nothing open or pending, in 24 min 30 s (run 043). The workload draws 77.97 mW (92.04 in release 1.1), of which the clock network 4.42 mW (13.09), and cell leakage after the Vt stage is 31.3 uW (43.6). What has changed since release 1.1:
 
 | Change | Reason | Run |
 | --- | --- | --- |
@@ -23,77 +23,92 @@ A release is its commit: the repository has no tags, and each release below is n
 | the floorplan stage places the outline frozen at RTL freeze, and the floorplan check holds the die to it | the smaller netlist would have shrunk the die and moved every macro; the starting utilization is now 50.68% | 039, 041 |
 | the Vt level's leakage goal is release 1.0's Vt result (0.9373 mW with the macros' estimate) | run 013's 1.108 mW passed a Vt stage that recovered nothing; release 1.1 reads 0.9501 mW | 040 |
 
-Run 040 rebuilt release 1.1 from an empty build folder on a new machine and reproduced run 036's final and Vt databases byte for byte; it reports release 1.1's power by group, the place of its worst IR drop and the cause of R14's gap on the Vt database.
+Run 040 rebuilt release 1.1 from an empty build folder on a new machine and reproduced run 036's final and Vt databases byte for byte; it reports release 1.1's power by group, the place of its worst IR drop and the cause of R14's gap on the Vt database. Run 043 gives the same for release 1.2, with the checksums of every stage's DEF and netlist.
 
-## Release 1.1 against release 1.0
+## Releases 1.0, 1.1 and 1.2
 
-Release 1.0's figures come from run 026's databases (sign-off in runs 026 to 028, clock report in run 027), release 1.1's from run 036's (sign-off in runs 036 and 037, which gave the same figures). "Vt" is the Vt stage's database (`dsc_vt`).
+Release 1.0's figures come from run 026's databases (sign-off in runs 026 to 028, clock report in run 027), release 1.1's from run 036's (sign-off in runs 036 and 037, power by group in run 040 on a byte-identical rebuild), and release 1.2's from run 043's. "Vt" is the Vt stage's database (`dsc_vt`). Power by group is sign-off's power of each instance summed by `scripts/power_groups.py`, with the clock pins' internal power from `scripts/clock_pin_power.tcl`; release 1.0's databases were not rebuilt, so its power was not split by group.
 
-| Figure | Release 1.0 | Release 1.1 | Runs |
-| --- | --- | --- | --- |
-| register and SRAM clock late spread, SS / FF (scripts/report_clock.tcl, extracted routed wires) | 92.6 / 83.1 ps | 52.7 / 55.6 ps | 027; 036 |
-| mean clock insertion, SS / FF | 431.6 / 266.3 ps | 377.2 / 241.5 ps | 027; 036 |
-| late insertion, SS | 387.0 to 479.6 ps | 349.0 to 401.7 ps | 027; 036 |
-| global skew with derates, SS / FF | 147.0 / 114.8 ps | 103.2 / 84.6 ps | 027; 036 |
-| sign-off clock latency at SS, clock skew | 402.2, 84.6 ps | 348.4, 48.8 ps | 028; 036 |
-| port registers from the mean clock arrival (limit 45.45 ps) | 42.1 ps | 17.7 ps | 028; 036 |
-| clock slew at TT (limit 60 ps) | 51.9 ps | 42.3 ps | 028; 036 |
-| hold buffers: clock tree, global route, repair, ECO (total) | 2,000, 143, 1,133, 383 (3,659) | 738, 21, 304, 221 (1,284) | 026; 033, 036 |
-| setup func at SS: final / Vt | +11.7 / +8.7 ps | +13.5 / +8.6 ps | 028; 036 |
-| setup func at FF: final / Vt | +170.7 / +170.9 ps | +170.5 / +160.2 ps | 028; 036 |
-| hold func at SS: final / Vt | +36.5 / +36.4 ps | +28.6 / +28.6 ps | 028; 036 |
-| hold func at FF: final / Vt | +5.1 / +5.0 ps | +11.0 / +11.0 ps | 028; 036 |
-| setup shift at SS / FF, final | +4,520 / +4,711 ps | +4,546.8 / +4,711.5 ps | 028; 036 |
-| hold shift | as func | as func | 028; 036 |
-| R14, buses on every reserved M7 track: worst setup at SS, hold at FF, final / Vt | +8.3, +4.1 / passed | +8.2, +8.1 / +4.7, +8.1 ps | 028; 036 |
-| power on the workload: final / Vt (clock network) | 89.0 / 88.1 mW (9.9) | 92.0 / 91.1 mW (13.1) | 028; 036 |
-| cell leakage at TT: final / Vt | 187.1 / 35.0 uW | 190.3 / 43.6 uW | 028; 036 |
-| Vt mix, final: SLVT, LVT, RVT | 15.15%, 7.73%, 77.12% | 15.49%, 8.52%, 75.99% | 028; 036 |
-| Vt mix, Vt stage: SLVT, LVT, RVT | 1.09%, 7.85%, 91.06% | 1.66%, 8.69%, 89.66% | 028; 036 |
-| static IR drop, VDD / VSS, final | 0.83% / 0.77% | 1.02% / 1.12% | 028; 036 |
-| placed cells, cell area | 109,878, 14,336.1 um2 | 108,035, 14,336.3 um2 | 028; 036 |
-| ECO stage: cells added, route time, markers | 408 (383 hold buffers), 70 min 36 s, 0 after 6 passes | 268 (221 hold buffers, 30 split, 17 slew buffers), 78 min 19 s, 0 after 6 passes | 026; 036 |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 | Runs |
+| --- | --- | --- | --- | --- |
+| power on the workload: final / Vt | 89.0 / 88.1 mW | 92.04 / 91.14 mW | 77.97 / 76.94 mW | 028; 036; 043 |
+| clock network (sign-off's clock power) | 9.9 mW | 13.09 mW | 4.42 mW | 028; 036; 043 |
+| of it: root, trunk and region roots | not split | 2.67 mW (170 cells) | 1.30 mW (256 cells) | 040; 043 |
+| of it: leaf buffers | not split | 9.12 mW (867, BUFx16f and BUFx24) | 2.61 mW (1,074, BUFx4 and BUFx8) | 040; 043 |
+| of it: balancing pads, SRAM buffers, clock gates | not split | 1.03 (493), 0.14, 0.12 mW | 0.24 (107), 0.14, 0.14 mW | 040; 043 |
+| register clock pins | not split | 10.06 mW | 5.18 mW | 040; 043 |
+| registers, the rest | not split | 3.52 mW | 3.48 mW | 040; 043 |
+| SRAM clock pins, SRAMs' rest | not split | 20.72, 1.50 mW | 20.72, 1.57 mW | 040; 043 |
+| hold buffers | not split | 0.14 mW | 0.04 mW | 040; 043 |
+| combinational cells: final / Vt | not split | 16.01 / 15.12 mW | 15.56 / 14.55 mW | 040; 043 |
+| macros' configured power | 27.0 mW | 27.0 mW | 27.0 mW | limits |
+| register and SRAM clock late spread, SS / FF (scripts/report_clock.tcl, extracted routed wires) | 92.6 / 83.1 ps | 52.7 / 55.6 ps | 38.7 / 33.2 ps | 027; 036; 043 |
+| mean clock insertion, SS / FF | 431.6 / 266.3 ps | 377.2 / 241.5 ps | 339.1 / 211.9 ps | 027; 036; 043 |
+| late insertion, SS | 387.0 to 479.6 ps | 349.0 to 401.7 ps | 319.9 to 358.6 ps | 027; 036; 043 |
+| global skew with derates, SS / FF | 147.0 / 114.8 ps | 103.2 / 84.6 ps | 84.5 / 60.3 ps | 027; 036; 043 |
+| sign-off clock latency at SS, clock skew | 402.2, 84.6 ps | 348.4, 48.8 ps | 313.6, 33.2 ps | 028; 036; 043 |
+| port registers from the mean clock arrival (limit 45.45 ps) | 42.1 ps | 17.7 ps | 17.7 ps | 028; 036; 043 |
+| clock slew at TT (limit 60 ps) | 51.9 ps | 42.3 ps | 55.3 ps | 028; 036; 043 |
+| hold buffers: clock tree, global route, repair, ECO (total) | 2,000, 143, 1,133, 383 (3,659) | 738, 21, 304, 221 (1,284) | 731, 3, 258, 74 (1,066) | 026; 033, 036; 043 |
+| cells named for hold repair in the final database | not counted | 2,113 | 1,066 | 040; 043 |
+| setup func at SS: final / Vt | +11.7 / +8.7 ps | +13.5 / +8.6 ps | +13.2 / +10.3 ps | 028; 036; 043 |
+| setup func at FF: final / Vt | +170.7 / +170.9 ps | +170.5 / +160.2 ps | +153.3 / +151.0 ps | 028; 036; 043 |
+| hold func at SS: final / Vt | +36.5 / +36.4 ps | +28.6 / +28.6 ps | +42.5 / +42.5 ps | 028; 036; 043 |
+| hold func at FF: final / Vt | +5.1 / +5.0 ps | +11.0 / +11.0 ps | +13.5 / +13.5 ps | 028; 036; 043 |
+| setup shift at SS / FF, final | +4,520 / +4,711 ps | +4,546.8 / +4,711.5 ps | +4,504.2 / +4,694.3 ps | 028; 036; 043 |
+| hold shift | as func | as func | as func | 028; 036; 043 |
+| R14, buses on every reserved M7 track: worst setup at SS, hold at FF, final / Vt | +8.3, +4.1 / passed | +8.2, +8.1 / +4.7, +8.1 ps | +6.0, +9.9 / +6.1, +9.9 ps | 028; 036; 043 |
+| cell leakage at TT: final / Vt | 187.1 / 35.0 uW | 190.3 / 43.6 uW | 187.0 / 31.3 uW | 028; 036; 043 |
+| Vt mix, final: SLVT, LVT, RVT | 15.15%, 7.73%, 77.12% | 15.49%, 8.52%, 75.99% | 16.47%, 9.23%, 74.30% | 028; 036; 043 |
+| Vt mix, Vt stage: SLVT, LVT, RVT | 1.09%, 7.85%, 91.06% | 1.66%, 8.69%, 89.66% | 0.94%, 10.39%, 88.68% | 028; 036; 043 |
+| static IR drop, VDD / VSS, final | 0.83% / 0.77% | 1.02% / 1.12% | 0.68% / 0.77% | 028; 036; 043 |
+| static IR drop, VDD / VSS, Vt | not listed | 1.01% / 1.11% | 0.68% / 0.75% | 036; 043 |
+| cells synthesized (by unit in the Size table) | 111,588 | 111,588 | 99,627 | 026; 033; 041, 043 |
+| placed cells, cell area | 109,878, 14,336.1 um2 | 108,035, 14,336.3 um2 | 98,186, 13,300.9 um2 | 028; 036; 043 |
+| cells whose outputs drive nothing, final | not counted | 447 | 0 | 040; 043 |
+| ECO stage: cells added, route time, markers | 408 (383 hold buffers), 70 min 36 s, 0 after 6 passes | 268 (221 hold buffers, 30 split, 17 slew buffers), 78 min 19 s, 0 after 6 passes | 124 (74 hold buffers, 32 buffers splitting 16 nets, 18 slew buffers), 70 min 21 s of route, 0 after 6 passes | 026; 036; 043 |
 
 ## Targets and results
 
-The measured figures are release 1.1's, since release 1.2 has not been built past global route. Release 1.2 adds two targets: clock network power on the workload at most 9.9 mW and total power at most 89.0 mW (release 1.0's), and cell leakage after the Vt stage at most 35.0 uW; its hold buffers may number no more than release 1.1's 1,284 as the repair steps count them.
+The measured figures are release 1.2's, from run 043's databases (the `--record` run and the `--release` run on the same build gave the same figures). Release 1.2 added three targets to release 1.1's: clock network power on the workload at most 9.9 mW and total power at most 89.0 mW (release 1.0's), cell leakage after the Vt stage at most 35.0 uW, and no more hold buffers than release 1.1's 1,284 as the repair steps count them.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| setup at SS, func | 909 ps, slack >= 0 | +13.5 ps | runs 036 and 037 (release) |
-| setup at FF, func | slack >= 0 | +170.5 ps (+126.6 ps at TT) | runs 036 and 037 |
-| hold at SS and FF, func | >= 0 | +28.6 ps at SS, +21.8 ps at TT, +11.0 ps at FF | runs 036 and 037 |
-| shift at 10 ns | setup and hold >= 0 | setup +4,546.8 ps at SS, +4,711.5 ps at FF; hold as in func | runs 036 and 037 |
-| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +8.6 ps at SS, +160.2 ps at FF; hold +28.6 ps at SS, +11.0 ps at FF; shift as in func | runs 036 and 037 |
-| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +8.2 ps at SS (split case; +13.0 without buses), worst hold +8.1 ps at FF (split case) on the final database; on the Vt database +4.7 ps at SS (split case; +8.1 without buses) and +8.1 ps at FF | run 036 (scripts/reserved_track_timing.sh), as run 037 |
-| throughput (workload) | >= 90% of the bound | 98.3% | runs 036 and 037 (bench `case=workload`) |
-| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | runs 036 and 037 |
-| coverage | 90% lines and branches | 99.1% lines, 99.1% branches | runs 036 and 037 |
-| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | runs 036 and 037 |
-| equivalence, RTL match | proved | passed | runs 036 and 037 |
-| cells | about 50,000 placed in the requirement; about 100,000 in the plan, corrected for 16 lanes after the first synthesis (see Size) | 111,588 synthesized (13,358.5 um2); 108,035 placed, without taps and fill | runs 002, 008, 033, 036 |
-| utilization | 53% at the start | 52.98% at the start, 53.78% routed | runs 008, 036 |
-| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in runs 036 and 037 |
-| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops, restitched by clock leaf; shift passes through all eight on the routed netlist | runs 036 and 037 |
-| reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | runs 036 and 037 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | 15.49% SLVT, 8.52% LVT, 75.99% RVT on the final database; 1.66% SLVT, 8.69% LVT, 89.66% RVT after the Vt stage | runs 036 and 037 |
-| leakage at TT | reported | 190.3 uW of cells (SLVT 166.9) on the final database, 43.6 uW after the Vt stage; 902.3 uW of macros (estimate) | runs 036 and 037 |
-| clock insertion, skew | late spread at most 60 ps at SS on the routed wires; mean insertion at most 400 ps at SS and 260 ps at FF (specification, clock tree) | late arrivals 349.0 to 401.7 ps at SS (mean 377.2), late spread 52.7 ps, global skew 103.2 ps with OCV; 210.6 to 266.2 ps at FF (mean 241.5), late spread 55.6 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 348.4 ps at SS, skew 48.8 ps | run 036's database, scripts/report_clock.tcl in run 036; sign-off runs 036 and 037 |
-| clock slew at TT | 60 ps at register clock pins | 42.3 ps | runs 036 and 037 |
-| registers at ports | within 5% of the period of the mean clock arrival | 17.7 ps against 45.45 (sign-off's port skew) | runs 036 and 037 |
-| hold buffers | fewer than release 1.0's 3,659 (specification, clock tree) | 1,284: 738 in the clock-tree stage, 21 at global route, 304 in the repair stage, 221 in the ECO stage | runs 033 and 036 |
-| static IR drop | 2% per rail | VDD 1.02% (7.13 mV), VSS 1.12% (7.83 mV) on the final database, which leaves 0.88% to the levels above; VDD 1.01% (7.08 mV), VSS 1.11% (7.80 mV) on the Vt database | runs 036 and 037 (sign-off's log of each rail) |
-| DRC | clean | passed, 258 rules of the deck, 0 markers | runs 036 and 037 |
-| LVS | clean | passed | runs 036 and 037 |
-| slew | Liberty limits | passed (0 over at SS and FF); 33 scan-enable pins over at FF in run 035, before the ECO stage judged slew on the extracted wires | runs 036 and 037; run 035 |
-| routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | runs 036 and 037 |
-| power (workload) | reported | 92.0 mW (91.1 mW after the Vt stage), of which the clock network 13.1 mW | runs 036 and 037 |
+| setup at SS, func | 909 ps, slack >= 0 | +13.2 ps | run 043 (record and release) |
+| setup at FF, func | slack >= 0 | +153.3 ps (+111.8 ps at TT) | run 043 |
+| hold at SS and FF, func | >= 0 | +42.5 ps at SS, +27.0 ps at TT, +13.5 ps at FF | run 043 |
+| shift at 10 ns | setup and hold >= 0 | setup +4,504.2 ps at SS, +4,694.3 ps at FF; hold as in func | run 043 |
+| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +10.3 ps at SS, +151.0 ps at FF; hold +42.5 ps at SS, +13.5 ps at FF; shift as in func | run 043 |
+| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +6.0 ps at SS (split case; +11.1 without buses), worst hold +9.9 ps at FF (split case) on the final database; on the Vt database +6.1 ps at SS (split case; +9.5 without buses) and +9.9 ps at FF | run 043 (scripts/reserved_track_timing.sh) |
+| throughput (workload) | >= 90% of the bound | 98.3% | run 043 (bench `case=workload`) |
+| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | run 043 |
+| coverage | 90% lines and branches | 99.1% lines, 99.0% branches | run 043 |
+| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | run 043 |
+| equivalence, RTL match | proved | passed: 11,138 registers and 99 outputs of the final netlist against the synthesized netlist, and the synthesized netlist against the RTL | run 043 |
+| cells | about 50,000 placed in the requirement; about 100,000 in the plan, corrected for 16 lanes after the first synthesis (see Size) | 99,627 synthesized (12,431.1 um2); 98,186 placed, without taps and fill | runs 002, 008, 041, 043 |
+| utilization | 53% at the start (the outline frozen at RTL freeze) | 50.68% at the start, 51.21% routed | runs 041, 043 |
+| outline | 1.4:1, die at most 42,066 um2 | 242.676 x 173.340 um die (42,065.5 um2), frozen | run 008; die-area goal passed in run 043 |
+| scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops, restitched by clock leaf; shift passes through all eight on the routed netlist | run 043 |
+| reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | run 043 |
+| Vt mix | SLVT <= 28%, RVT >= 30% | 16.47% SLVT, 9.23% LVT, 74.30% RVT on the final database; 0.94% SLVT, 10.39% LVT, 88.68% RVT after the Vt stage | run 043 |
+| leakage at TT | after the Vt stage at most 35.0 uW of cells (release 1.0's) | 187.0 uW of cells (SLVT 168.1) on the final database, 31.3 uW after the Vt stage; 902.3 uW of macros (estimate); sign-off's 0.9361 mW with the macros against the Vt level's goal of 0.9373 mW | run 043 |
+| clock insertion, skew | late spread at most 60 ps at SS on the routed wires; mean insertion at most 400 ps at SS and 260 ps at FF (specification, clock tree) | late arrivals 319.9 to 358.6 ps at SS (mean 339.1), late spread 38.7 ps, global skew 84.5 ps with OCV; 198.2 to 231.4 ps at FF (mean 211.9), late spread 33.2 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 313.6 ps at SS, skew 33.2 ps | run 043 |
+| clock slew at TT | 60 ps at register clock pins | 55.3 ps | run 043 |
+| registers at ports | within 5% of the period of the mean clock arrival | 17.7 ps against 45.45 (sign-off's port skew) | run 043 |
+| hold buffers | no more than release 1.1's 1,284 | 1,066: 731 in the clock-tree stage, 3 at global route, 258 in the repair stage, 74 in the ECO stage; the final database holds 1,066 cells named for hold repair | run 043 |
+| static IR drop | 2% per rail | VDD 0.68% (4.75 mV), VSS 0.77% (5.38 mV) on the final database, which leaves 1.23% to the levels above; VDD 0.68%, VSS 0.75% (5.27 mV) on the Vt database | run 043 (sign-off's log of each rail) |
+| DRC | clean | passed, 258 rules of the deck, 0 markers | run 043 |
+| LVS | clean | passed | run 043 |
+| slew | Liberty limits | passed (0 over at SS, TT and FF; worst 286.4 ps against 320 ps at FF) | run 043 |
+| routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | run 043 |
+| power (workload) | clock network at most 9.9 mW, total at most 89.0 mW on the final database | 77.97 mW (76.94 mW after the Vt stage), of which the clock network 4.42 mW | run 043 |
+| cells that drive nothing | none in the final or Vt database | 0 of 98,190 cells with outputs on both | run 043 (scripts/check_unloaded_cells.tcl) |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 036 recorded the sign-off figures of both levels of release 1.1 (runs/signoff.csv), and the release run 037 compared its figures with them; release 1.0's were recorded by run 026. The project's CI passed in 1,246 s (20 min 46 s) on the last landing (commit 83a0008), over the 20 minutes it aims at.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 043 recorded the sign-off figures of both levels of release 1.2 (runs/signoff.csv), and its release run compared its figures with them; release 1.1's were recorded by run 036 and release 1.0's by run 026. The project's CI passed in 590 s on the landing of commit 62bca87.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7de68dc, and the review findings are covered by tests (see the design review). After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Releases 1.0 and 1.1 have the frozen RTL. Since then two changes were made, each with its reason from a report (run 041): the prefix adders build only the carry and group-propagate nodes that reach the sum (commit 1618f99), since the kept nodes below twice each level's distance and the top carry drove nothing (3,513 cells after synthesis, 447 in release 1.1's final database), and 57 clock gates stop registers that load only on rare events (commits 3e222dc to 8881eb4), which the workload's clock-gate duty report found idle on the ungated clock. The outline stays frozen. The frozen figures, from the synthesized netlist of run 008:
+The RTL is frozen at commit 7de68dc, and the review findings are covered by tests (see the design review). After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Releases 1.0 and 1.1 have the frozen RTL. Release 1.2 has two changes, each with its reason from a report (run 041), and its equivalence of the netlists, bench, coverage and mutants passed in run 043: the prefix adders build only the carry and group-propagate nodes that reach the sum (commit 1618f99), since the kept nodes below twice each level's distance and the top carry drove nothing (3,513 cells after synthesis, 447 in release 1.1's final database), and 57 clock gates stop registers that load only on rare events (commits 3e222dc to 8881eb4), which the workload's clock-gate duty report found idle on the ungated clock. The outline stays frozen. The frozen figures, from the synthesized netlist of run 008:
 
 | Item | Value |
 | --- | --- |
@@ -132,21 +147,19 @@ The floorplan's macro columns were placed at RTL freeze with the logic width (13
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen, with the two changes after freeze that the RTL freeze section lists), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which splits nets whose extracted slew nears the limit and reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty; run 036's views (GDS, LEF with 1,265 reserved M7 tracks free and 270 pin shapes clear, netlist, both modes' SDC, SPEF and late and early Liberty at SS and FF, and the bus-loaded SPEF and Liberty) pass the port-timing check, worst difference 0.00 ps at SS and FF over 490 figures each. Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
+Closed: the specification and interface, the reference model and its cases, the full-size RTL of every unit (frozen, with the two changes after freeze that the RTL freeze section lists), the self-checking testbench, the constraints of both modes, and the flow from synthesis to GDS: floorplan with a fixed pin map, scan replacement, a power grid with every strap on a routing track, placement, scan stitching into eight chains, the clock tree with the SRAM clocks on the register tree, global routing with repair, a repair stage with the route's margins on the global route's estimate, which also extends the VSS M7 strap ends past their V7 cuts, detailed routing without a pass limit, the ECO stage on extracted parasitics, which splits nets whose extracted slew nears the limit and reroutes every signal net after repair, the Vt repair stage on the extracted route (port register clocks, the drivers of slew misses, hold by RVT swaps, and setup with R14's buses), fill and streaming, all part of `make final`. The Vt stage `dsc_vt` times the same bus-loaded case and has its own sign-off configuration (signoff/dsc_vt.toml), and `make signoff` runs both levels with the project's own checks, R14's bus-loaded timing among them. `make views` writes every hand-off view, including the bus-loaded SPEF and Liberty; run 043's views (GDS, LEF with 1,265 reserved M7 tracks free and 270 pin shapes clear, netlist, both modes' SDC, SPEF and late and early Liberty at SS and FF, and the bus-loaded SPEF and Liberty) pass the port-timing check, worst difference -0.01 ps at SS and 0.00 ps at FF over 490 figures each. Release 1.2 was built by one `make signoff` from an empty build folder (run 043). Coverage runs in CI, and the floorplan check in CI traces the scan chains and holds every port to the pin map.
 
 Open:
-- Release 1.2 has not been built past global route (run 042). Its full build from an empty build folder with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, then `--release` on that build, has not run, so none of release 1.2's sign-off figures exists yet: power by group, routed clock figures, hold buffers after the ECO stage, setup and hold, R14, leakage and the Vt mix, IR drop.
-- On the trunk at global route, the worst clock pin slew at TT reads 62.2 ps against sign-off's 60 ps limit, and setup reads -5.7 ps on the input skid buffer (run 042). Neither has been seen on routed wires.
-- Release 1.1 was built by one `make vt` and `make signoff` from an empty build folder only in run 040, after its release; runs 033 and 036 had split its build.
-- The ECO stage still reroutes every signal net after its repair (78 min 19 s and 38.7 GB in run 036, 76 min in run 040), which would not serve a small fix after hand-off. Two attempts to route only the changed nets failed (run 034): the detailed router holds every wire it is given fixed for its first three passes and visits the whole die in the first, so new hold buffers under unchanged M2 wires gave 1,387 markers, and opening 3,915 nets around them left 1,049 markers before an unrelated scan-enable pin lost its access point (DRT-1231). A third attempt (pin access once before the route, then only the changed nets and the unchanged nets whose M1 or M2 wires lie over a new cell's pins, each restart after DRT-1231 without pin access) was planned in run 034 but is in no commit and has not run.
-- Release 1.1's clock network draws 13.1 mW of the workload's 92.0 mW against 9.9 of 89.0 mW in release 1.0; its leaf buffers draw 9.1 mW (run 040). Its cell leakage after the Vt stage is 43.6 uW against 35.0 uW, with 1.66% SLVT cells against 1.09%; why its Vt stage keeps more SLVT cells was not traced.
-- Release 1.1's worst static IR drop is 1.12% on VSS, among eleven BUFx24 buffers of one depthwise gate region (run 040), which leaves 0.88% of the 2% to the levels above. Release 1.0's voltage tables were not rebuilt, so the same point there was not read.
-- Hold buffers are counted as the repair steps report them. Release 1.1's final database holds 2,113 cells named for hold repair where the steps reported 1,284 (run 040); on the present RTL the two counts agree (run 042).
+- No second empty build of release 1.2's commit has run, so its detailed route and later stages have been built once. An empty build of commit b06a877, whose flow differs only in how the trunk buffers are placed, gave the same netlists and databases up to the repair stage and stopped in its detailed route (runs 042 and 043).
+- The Vt repair stage did not reach its 9 ps setup margin in R14's split case on 10 endpoints of release 1.2 and left the worst, the port path from `in_valid` into `u_decoder.head_data[81]`, at +4.0 ps in its own timing; R14's check reads +6.0 ps there on the final database and +6.1 ps on the Vt database (run 043).
+- Release 1.2's clock slew at TT is 55.3 ps against the 60 ps limit (42.3 ps in release 1.1), and the clock gates' own clock pins on the trunk tap of the output FIFO's gates read up to 57.3 ps on the routed wires before the ECO stage (run 043).
+- The ECO stage still reroutes every signal net after its repair (78 min 19 s and 38.7 GB in run 036, 76 min in run 040, 74 min and 38.0 GB in run 043), which would not serve a small fix after hand-off. Two attempts to route only the changed nets failed (run 034): the detailed router holds every wire it is given fixed for its first three passes and visits the whole die in the first, so new hold buffers under unchanged M2 wires gave 1,387 markers, and opening 3,915 nets around them left 1,049 markers before an unrelated scan-enable pin lost its access point (DRT-1231). A third attempt (pin access once before the route, then only the changed nets and the unchanged nets whose M1 or M2 wires lie over a new cell's pins, each restart after DRT-1231 without pin access) was planned in run 034 but is in no commit and has not run.
+- Release 1.1's cell leakage after the Vt stage was 43.6 uW with 1.66% SLVT cells against release 1.0's 35.0 uW and 1.09%; why its Vt stage kept more SLVT cells was not traced. Release 1.2's is 31.3 uW with 0.94% (run 043).
+- Hold buffers are counted as the repair steps report them. Release 1.1's final database holds 2,113 cells named for hold repair where the steps reported 1,284 (run 040), and why the steps' message counts fewer was not traced; in release 1.2 both counts are 1,066 (run 043).
 - The unit bands of the floorplan, fixed at RTL freeze, give the east band 57.0 um where its units need 71.3 um; regions that hold the requantizer and the FIFO there made placement timing worse (run 039).
-- CI's time: 1,246 s (20 min 46 s) on the last landing (commit 83a0008) and 1,506 s on commit 83d5dd0's, over the 20 minutes it aims at. `.ci/run` on a clean clone with an empty HOME passed in 20 min 53 s on a 15-core machine with nothing beside it (commit 0e3f122), and in 24 min 0 s on a clone of the release commit changed only to give the flow ten threads. Synthesis (6 to 9 min, most of it in one ABC call), the power grid (2.5 to 3.5 min), global placement (6 to 8 min) and the early sign-off run (2.5 to 3 min) follow one another, with the function checks beside them. Global placement took as long with ten threads as with four, so more threads do not shorten it; what would is a flow change in synthesis or placement, which reruns every stage.
 
 Known weaknesses:
-- The kept prefix adders cost about 12,500 cells. With only the live nodes built, synthesis still leaves 408 cells that drive nothing, where ABC builds a kept node's reader from other nodes; the placement stage removes them and the 151 cells behind them (`eliminate_dead_logic`), and `make signoff` fails on any cell of the final or Vt database whose outputs drive nothing (scripts/check_unloaded_cells.tcl, which fails on release 1.1's stitched database with 447 cells).
+- Release 1.0 and 1.1's kept prefix adders cost about 12,500 cells. With only the live nodes built (release 1.2), synthesis still leaves 408 cells that drive nothing, where ABC builds a kept node's reader from other nodes; the placement stage removes them and the 151 cells behind them (`eliminate_dead_logic`), and `make signoff` fails on any cell of the final or Vt database whose outputs drive nothing (scripts/check_unloaded_cells.tcl, which fails on release 1.1's stitched database with 447 cells).
 - Four mutants survive, none of which changes a port in any cycle or, for one, more than the latency of the first tile request (see the test plan in the specification). A mutant that holds the tile scheduler's row gate or the decoder's row-write gate open would change no port, so it would survive if drawn; none was drawn in run 041.
 
 ## Use
