@@ -104,7 +104,7 @@ The measured figures are release 1.2's, from run 043's databases (the `--record`
 | power (workload) | clock network at most 9.9 mW, total at most 89.0 mW on the final database | 77.97 mW (76.94 mW after the Vt stage), of which the clock network 4.42 mW | run 043 |
 | cells that drive nothing | none in the final or Vt database | 0 of 98,190 cells with outputs on both | run 043 (scripts/check_unloaded_cells.tcl) |
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 043 recorded the sign-off figures of both levels of release 1.2 (runs/signoff.csv), and its release run compared its figures with them; release 1.1's were recorded by run 036 and release 1.0's by run 026. The project's CI passed in 590 s on the landing of commit 62bca87.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 043 recorded the sign-off figures of both levels of release 1.2 (runs/signoff.csv), and its release run compared its figures with them; release 1.1's were recorded by run 036 and release 1.0's by run 026. The project's CI passed in 590 s on the landing of commit 62bca87, and `.ci/run` passed in 506 s on a clean clone of commit f1c3988 with an empty HOME.
 
 ## RTL freeze
 
