@@ -183,6 +183,6 @@ Checksums
    cpu       Intel(R) Xeon(R) Processor @ 2.60GHz
    openroad  612d115f42d6b5f450fec6a9e19f1fa3f7f8e4173b55cc523b062362beb7af3f
 
-The layout of the final database is ``runs/pictures/routed-043.png``.
+The layout of the final database is ``runs/pictures/routed-043.png``, and ``runs/pictures/043-clock-routed.png`` draws its clock nets as routed, the trunk in yellow (``QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/picture_clock.tcl`` with ``ODB`` naming ``6_final.odb``; 528 nets between clock cells, 164 clock gates).
 
 Not run: a second empty build of commit 62bca87 to compare the detailed route and later stages, and any ECO that routes only the changed nets.
