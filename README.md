@@ -122,7 +122,7 @@ The RTL is frozen at commit 7de68dc, and the review findings are covered by test
 
 The requirement estimates about 50,000 placed cells, and the plan first budgeted about 6,000 um2 of cells to match. The requirement accepts 12 to 16 lanes, but the pointwise banks' capacity fixes 16: a bank word holds one pair's weights for eight lanes, a bank has 256 words, and 64 outputs need 64/LANES groups of up to 64 pair words each, so fewer than 16 lanes do not hold a layer's weights (the specification's units section). The first synthesis of the full RTL gave 99,034 cells (run 002), and the plan was corrected to about 100,000: the flops and multipliers of sixteen lanes, two depthwise engines and ten requantization units make most of the difference, and the kept prefix adders most of the later growth (run 008).
 
-The table below gives each unit's size in release 1.1's synthesized netlist (run 033's, the same as run 026's) and in the netlist of the present RTL, with the pruned prefix adders and the gates of the idle registers (run 041), with the floorplan band that the unit belongs to. The last column counts every flop at the area of the scan flop that replaces it, which is the area the floorplan places:
+The table below gives each unit's size in release 1.1's synthesized netlist (run 033's, the same as run 026's) and in the netlist of the present RTL, with the pruned prefix adders and the gates of the idle registers (run 041; release 1.2's synthesized netlist in run 043 gives the same table, unit for unit), with the floorplan band that the unit belongs to. The last column counts every flop at the area of the scan flop that replaces it, which is the area the floorplan places:
 
 | Unit | Band | Cells, release 1.1 | Cells, run 041 | Flops | Area, release 1.1 (um2) | Area, run 041 (um2) | With scan flops, run 041 (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
