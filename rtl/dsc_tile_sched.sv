@@ -31,7 +31,8 @@ module dsc_tile_sched (
   output logic        row_bottom_present,
   output logic [63:0] row_columns,
   output logic        row_last,
-  input  logic        row_finished,
+  input  logic        row_end,
+  input  logic        pixel_end,
   output logic        issue_done
 );
 
@@ -84,21 +85,16 @@ module dsc_tile_sched (
   // buffer ring
 
   logic [2:0]  held;
-  logic [1:0]  free_slot;
   logic [1:0]  fill_slot;
   logic [63:0] skip_store [4];
-  logic        finish;
-  logic [1:0]  freed;
+  logic [2:0]  released;
 
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       held <= 3'd0;
-      free_slot <= 2'd0;
       fill_slot <= 2'd0;
     end else begin
-      held <= held + {2'd0, tile_received} - (finish ? {1'b0, freed} : 3'd0);
-      if (finish)
-        free_slot <= free_slot + freed;
+      held <= held + {2'd0, tile_received} - released;
       if (tile_received)
         fill_slot <= fill_slot + 2'd1;
     end
@@ -174,84 +170,142 @@ module dsc_tile_sched (
   assign tile_strip_width = desc_data[26:20];
 
   // row jobs
+  //
+  // the job pointer runs ahead of the walker, so the next row job waits in the
+  // row registers while the current row runs and is taken at its last pixel.
+  // a job whose columns are all skipped never reaches the walker. a job's
+  // slots are released only when the walker ends the last live row that
+  // precedes or includes it, so no slot is refilled while a row still reads it.
 
   logic [9:0]  compute_row;
   logic [10:0] compute_remaining;
   logic        compute_first;
   logic        compute_final;
   logic        compute_last_strip;
+  logic [1:0]  job_slot;
+  logic [2:0]  job_tiles;
+  logic        jobs_done;
   logic [2:0]  needed;
-  logic        row_busy;
-  logic        row_ready;
+  logic [1:0]  advance_slots;
   logic [1:0]  middle_slot;
   logic [6:0]  row_width;
+  logic [63:0] job_columns;
+  logic        job_ready;
+  logic        job_live;
+  logic        job_step;
+  logic        row_free;
+  logic        row_load;
+  logic        row_busy;
+  logic [2:0]  busy_release;
+  logic [2:0]  offer_release;
+  logic        retire_now;
 
   assign compute_first = compute_row == 10'd0;
   assign compute_final = compute_row == height_m1;
   assign compute_last_strip = compute_remaining <= {4'd0, strip_width};
   assign needed = (compute_first ? 3'd1 : 3'd2) + (compute_final ? 3'd0 : 3'd1);
-  assign freed = (compute_first ? 2'd0 : 2'd1) + (compute_final ? 2'd1 : 2'd0);
-  assign row_ready = active && !issue_done && !row_busy && held >= needed;
-  assign middle_slot = compute_first ? free_slot : free_slot + 2'd1;
-  assign finish = row_finished && row_busy;
+  assign advance_slots = (compute_first ? 2'd0 : 2'd1) + (compute_final ? 2'd1 : 2'd0);
+  assign middle_slot = compute_first ? job_slot : job_slot + 2'd1;
   assign row_width = compute_last_strip ? compute_remaining[6:0] : strip_width;
+  assign job_columns = ~skip_store[middle_slot] & ~({64{1'b1}} << row_width);
+
+  assign job_ready = active && !jobs_done && job_tiles >= needed;
+  assign job_live = job_columns != '0;
+  assign row_free = !row_valid || row_accept;
+  assign row_load = job_ready && job_live && row_free;
+  assign job_step = job_ready && (!job_live || row_free);
+
+  // an empty job released at once when no live row is left ahead of it
+  assign retire_now = job_step && !job_live && !row_valid && (!row_busy || row_end);
+  assign released = (row_end ? busy_release : 3'd0) + (retire_now ? {1'b0, advance_slots} : 3'd0);
 
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       row_valid <= 1'b0;
       row_busy <= 1'b0;
-    end else if (row_valid && row_accept) begin
-      row_valid <= 1'b0;
-      row_busy <= 1'b1;
-    end else if (finish) begin
-      row_busy <= 1'b0;
-    end else if (!row_valid && row_ready) begin
-      row_valid <= 1'b1;
+    end else begin
+      if (row_accept)
+        row_busy <= 1'b1;
+      else if (row_end)
+        row_busy <= 1'b0;
+      if (row_load)
+        row_valid <= 1'b1;
+      else if (row_accept)
+        row_valid <= 1'b0;
     end
   end
 
-  // the walker reads the row job only while row_valid is high, so the job
-  // loads only on the edge that raises row_valid. its sources hold while
-  // row_valid is high.
-  logic row_load;
-  logic row_clk;
+  // slots to release at the end of the running row and of the waiting one
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      busy_release <= 3'd0;
+      offer_release <= 3'd0;
+    end else begin
+      if (row_accept)
+        busy_release <= offer_release + ((job_step && !job_live) ? {1'b0, advance_slots} : 3'd0);
+      else if (job_step && !job_live && !row_valid && row_busy && !row_end)
+        busy_release <= busy_release + {1'b0, advance_slots};
+      if (row_load)
+        offer_release <= {1'b0, advance_slots};
+      else if (job_step && !job_live && row_valid && !row_accept)
+        offer_release <= offer_release + {1'b0, advance_slots};
+    end
+  end
 
-  assign row_load = !row_valid && row_ready;
+  // the walker takes the waiting job only at a pixel end or when idle, so the
+  // gate opens on that wider condition and the hold below keeps the job
+  logic row_clk;
 
   dsc_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_load),
+    .enable      (job_ready && (!row_valid || !row_busy || pixel_end)),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
   );
 
   // absent rows name the middle slot, so no read ever reaches the slot being filled
   always_ff @(posedge row_clk) begin
-    row_middle_slot <= middle_slot;
-    row_top_slot <= compute_first ? middle_slot : free_slot;
-    row_bottom_slot <= compute_final ? middle_slot : middle_slot + 2'd1;
-    row_top_present <= !compute_first;
-    row_bottom_present <= !compute_final;
-    row_columns <= ~skip_store[middle_slot] & ~({64{1'b1}} << row_width);
-    row_last <= compute_final && compute_last_strip;
+    if (row_load) begin
+      row_middle_slot <= middle_slot;
+      row_top_slot <= compute_first ? middle_slot : job_slot;
+      row_bottom_slot <= compute_final ? middle_slot : middle_slot + 2'd1;
+      row_top_present <= !compute_first;
+      row_bottom_present <= !compute_final;
+      row_columns <= job_columns;
+      row_last <= compute_final && compute_last_strip;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
       compute_row <= 10'd0;
       compute_remaining <= {1'b0, width_m1} + 11'd1;
-    end else if (finish && compute_final) begin
+    end else if (job_step && compute_final) begin
       compute_row <= 10'd0;
       compute_remaining <= compute_remaining - {4'd0, strip_width};
-    end else if (finish) begin
+    end else if (job_step) begin
       compute_row <= compute_row + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      job_slot <= 2'd0;
+      job_tiles <= 3'd0;
+      jobs_done <= 1'b0;
+    end else begin
+      job_tiles <= job_tiles + {2'd0, tile_received} - (job_step ? {1'b0, advance_slots} : 3'd0);
+      if (job_step)
+        job_slot <= job_slot + advance_slots;
+      if (job_step && compute_final && compute_last_strip)
+        jobs_done <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset || pass_start || pass_done)
       issue_done <= 1'b0;
-    else if (finish && compute_final && compute_last_strip)
+    else if (active && jobs_done && !row_valid && !row_busy)
       issue_done <= 1'b1;
   end
 

@@ -140,7 +140,8 @@ module dsc_top #(
   logic         row_top_present;
   logic         row_bottom_present;
   logic [63:0]  row_columns;
-  logic         row_finished;
+  logic         row_end;
+  logic         pixel_end;
   logic         issue_done;
 
   // the walker needs no end-of-pass mark, so row_last stays open
@@ -174,7 +175,8 @@ module dsc_top #(
     .row_bottom_present (row_bottom_present),
     .row_columns        (row_columns),
     .row_last           (),
-    .row_finished       (row_finished),
+    .row_end            (row_end),
+    .pixel_end          (pixel_end),
     .issue_done         (issue_done)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -219,7 +221,8 @@ module dsc_top #(
     .row_top_present        (row_top_present),
     .row_bottom_present     (row_bottom_present),
     .row_columns            (row_columns),
-    .row_finished           (row_finished),
+    .row_end                (row_end),
+    .pixel_end              (pixel_end),
     .credit_return          (credit_return),
     .credits_full           (credits_full),
     .row_read_enable        (row_read_enable),

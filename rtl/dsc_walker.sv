@@ -18,7 +18,8 @@ module dsc_walker #(
   input  logic         row_top_present,
   input  logic         row_bottom_present,
   input  logic [63:0]  row_columns,
-  output logic         row_finished,
+  output logic         row_end,
+  output logic         pixel_end,
 
   input  logic         credit_return,
   output logic         credits_full,
@@ -174,8 +175,6 @@ module dsc_walker #(
   logic credit_ok;
   logic advance;
   logic group_last;
-  logic pixel_end;
-  logic row_end;
 
   assign two_beats = (group != last_group) || last_group_two_beats;
   assign credit_ok = two_beats ? (credits >= 6'd2) : (credits != '0);
@@ -185,30 +184,22 @@ module dsc_walker #(
   assign row_end = pixel_end && (columns_left == '0);
 
   // next row and next pixel
-  logic        row_occupied;
-  logic        row_done;
   logic [5:0]  row_first;
   logic [5:0]  next_first;
 
-  assign row_occupied = row_columns != '0;
-  assign row_accept = row_valid && (!running || (row_end && row_occupied));
-  assign row_done = row_end || (row_accept && !row_occupied);
+  assign row_accept = row_valid && (!running || row_end);
 
   assign row_first = first_column(row_columns);
   assign next_first = first_column(columns_left);
 
   // control state
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       running <= 1'b0;
-      row_finished <= 1'b0;
-    end else begin
-      if (row_accept)
-        running <= row_occupied;
-      else if (row_end)
-        running <= 1'b0;
-      row_finished <= row_done;
-    end
+    else if (row_accept)
+      running <= 1'b1;
+    else if (row_end)
+      running <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
