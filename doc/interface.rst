@@ -126,7 +126,7 @@ Bits     Field    Meaning
 [31]     last     set on the last request of a pass, and in the refused word
 =======  =======  =====================================================
 
-The DMA answers each request with one tile packet, in order. At most one request is outstanding: the next one is sent only after the tile of the previous one has been received. A tile of the wrong length is discarded and the same request is sent again. The DMA must send no configuration packet of the next pass before it has answered the request marked last. A configuration packet that arrives earlier waits. The input buffer takes up to two beats of the waiting traffic, the packet's header and one beat more, and ``in_ready`` then stays low until after the pass's last output beat. A configuration packet sent ahead of a tile that the pass still needs therefore stops the engine for good.
+The DMA answers each request with one tile packet, in order. At most one request is outstanding: the next one is sent only after the tile of the previous one has been received. A tile of the wrong length is discarded and the same request is sent again. The DMA must send no configuration packet of the next pass before it has answered the request marked last. A configuration packet that arrives earlier waits. The input buffer takes up to two beats of the waiting traffic, the packet's header and one beat more, and ``in_ready`` then stays low until the pass has ended. A pass ends after its last output beat or, when it has no live pixel, once its last tile has been taken and its rows processed. A configuration packet sent ahead of a tile that the pass still needs therefore stops the engine for good.
 
 Output stream
 -------------
@@ -140,7 +140,7 @@ The decoder accepts a packet only in the state that expects it, and only with ex
 
 - A null packet is discarded in every state.
 - A layer descriptor received while idle or at any point of the configuration starts the configuration afresh.
-- A configuration packet that arrives while a pass runs, that is from the end of the pointwise table until the last output beat of the pass, waits in the input buffer. The buffer takes its header and one beat more, and ``in_ready`` then stays low. The packet is decoded in the idle state once the pass has ended.
+- A configuration packet that arrives while a pass runs, that is from the end of the pointwise table until the end of the pass, waits in the input buffer. The buffer takes its header and one beat more, and ``in_ready`` then stays low. The packet is decoded in the idle state once the pass has ended.
 - A tile is accepted only while a request is outstanding. A short tile (``in_last`` early) or a long one (no ``in_last`` on its last beat) is discarded, its remaining beats up to ``in_last`` are dropped, and the request is sent again.
 - A weight or table packet of the wrong length is dropped. Words that it wrote before the error was seen are written again by the packet that replaces it.
 
@@ -176,8 +176,8 @@ row-buffer slot read and fill                       never in the same cycle: the
                                                     read slots, and a slot is refilled only after the last pixel that
                                                     reads it has issued
 weight or table write against a pass in flight      cannot happen: the input buffer takes up to two beats of the
-                                                    configuration, and ``in_ready`` then stays low until after the
-                                                    pass's last output beat
+                                                    configuration, and ``in_ready`` then stays low until the pass
+                                                    has ended
 configuration against a pass draining               waits in the same way
 tile against a configuration in progress            dropped as unexpected
 reset against an input transfer                     the beat taken at E0 is discarded, see Reset
