@@ -74,7 +74,7 @@ Channel-live bitmap
 
 The second beat holds the channel-live bitmap: bit c is set when input channel c is live. L is the number of set bits, from 0 to 128. Live channels are numbered in ascending channel order, so live channel i is the channel of the (i+1)-th set bit, and compacted pair k holds live channels 2k and 2k+1.
 
-The pass is refused when S is odd, S is 0, S is over 64, or (S/2) P is over 256, since a tile row of the strip would not fit one row buffer. For a refused pass the engine sends the refused word (0xC000_0000, both the last and the refused flag set) on the descriptor port, requests no tile, and returns to idle, so that the remaining configuration packets of that pass are dropped as unexpected. The DMA returns no tile for the refused word and may then send the next pass's configuration.
+The pass is refused when S is odd, S is 0, S is over 64, or (S/2) P is over 256, since a tile row of the strip would not fit one row buffer. The check is made when the bitmap has been received, whatever the cause. For a refused pass the engine sends the refused word (0xC000_0000, both the last and the refused flag set) on the descriptor port, requests no tile, and returns to idle, so that the remaining configuration packets of that pass are dropped as unexpected. The DMA returns no tile for the refused word and may then send the next pass's configuration.
 
 Depthwise weights
 ~~~~~~~~~~~~~~~~~
