@@ -43,10 +43,10 @@ Type  Packet                  Beats                       Accepted
 ====  ======================  ==========================  ===========================================
 0x00  null                    1                           always, and discarded
 0x01  layer descriptor        1                           while idle or configuring
-0x02  channel-live bitmap     2                           after the descriptor
-0x03  depthwise weights       1 + 2P                      after the bitmap
-0x04  pointwise weights       1 + 2GP                     after the depthwise weights
-0x05  pointwise table         1 + ceil(N/2)               after the pointwise weights
+0x02  channel-live bitmap     2                           directly after the descriptor
+0x03  depthwise weights       1 + 2P                      directly after the bitmap
+0x04  pointwise weights       1 + 2GP                     directly after the depthwise weights
+0x05  pointwise table         1 + ceil(N/2)               directly after the pointwise weights
 0x08  tile                    1 + ceil(ceil(s/2) P / 2)   while a tile request is outstanding
 ====  ======================  ==========================  ===========================================
 
@@ -140,6 +140,7 @@ The decoder accepts a packet only in the state that expects it, and only with ex
 
 - A null packet is discarded in every state.
 - A layer descriptor received while idle or at any point of the configuration starts the configuration afresh.
+- A configuration packet of a type already received in the configuration is dropped and writes nothing. Only a layer descriptor restarts the configuration.
 - A configuration packet that arrives while a pass runs, that is from the end of the pointwise table until the end of the pass, waits in the input buffer. The buffer takes its header and one beat more, and ``in_ready`` then stays low. The packet is decoded in the idle state once the pass has ended.
 - A tile is accepted only while a request is outstanding. A short tile (``in_last`` early) or a long one (no ``in_last`` on its last beat) is discarded, its remaining beats up to ``in_last`` are dropped, and the request is sent again.
 - A weight or table packet of the wrong length is dropped. Words that it wrote before the error was seen are written again by the packet that replaces it.
