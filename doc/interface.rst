@@ -142,7 +142,7 @@ The decoder accepts a packet only in the state that expects it, and only with ex
 - A layer descriptor received while idle or at any point of the configuration starts the configuration afresh.
 - A configuration packet of a type already received in the configuration is dropped and writes nothing. Only a layer descriptor restarts the configuration.
 - A configuration packet that arrives while a pass runs, that is from the end of the pointwise table until the end of the pass, waits in the input buffer. The buffer takes its header and one beat more, and ``in_ready`` then stays low. The packet is decoded in the idle state once the pass has ended.
-- A tile is accepted only while a request is outstanding. A short tile (``in_last`` early) or a long one (no ``in_last`` on its last beat) is discarded, its remaining beats up to ``in_last`` are dropped, and the request is sent again.
+- A tile is accepted only while a request is outstanding. A short tile (``in_last`` early) or a long one (no ``in_last`` on its last beat) is discarded, its remaining beats up to ``in_last`` are dropped, and the request is sent again. For a long tile the request is sent again a few cycles after the beat that should have carried ``in_last``, while the rest of the tile may still be arriving, so the DMA must take a request for a tile that it is still sending.
 - A weight or table packet of the wrong length is dropped. Words that it wrote before the error was seen are written again by the packet that replaces it.
 
 After every reset the decoder drops beats up to and including the next ``in_last``, because a reset may have cut a packet that the source then finishes. The source must therefore, after every reset, first finish any packet that the reset cut and then send a null packet, before the first layer descriptor. The null packet is dropped (or, when a cut packet was finished, discarded as a null packet), so a source that starts with the descriptor would lose it. The DMA must answer no tile request that was made before the reset.
