@@ -126,7 +126,7 @@ Bits     Field    Meaning
 [31]     last     set on the last request of a pass, and in the refused word
 =======  =======  =====================================================
 
-The DMA answers each request with one tile packet, in order. At most one request is outstanding: the next one is sent only after the tile of the previous one has been received. A tile of the wrong length is discarded and the same request is sent again. The DMA must send no configuration packet of the next pass before it has answered the request marked last. A configuration packet that arrives earlier waits. The input buffer takes up to two beats of the waiting traffic, the packet's header and one beat more, and ``in_ready`` then stays low until the pass has ended. A pass ends after its last output beat or, when it has no live pixel, once its last tile has been taken and its rows processed. A configuration packet sent ahead of a tile that the pass still needs therefore stops the engine for good.
+The DMA answers each request with one tile packet, in order. At most one request is outstanding: the next one is sent only after the tile of the previous one has been received. A tile of the wrong length does not answer its request. It is discarded and the same request is sent again. The DMA must send no configuration packet of the next pass before a tile of the right length has answered the request marked last, repeated or not. A configuration packet that arrives earlier waits. The input buffer takes up to two beats of the waiting traffic, the packet's header and one beat more, and ``in_ready`` then stays low until the pass has ended. A pass ends after its last output beat or, when it has no live pixel, once its last tile has been taken and its rows processed. A configuration packet sent ahead of a tile that the pass still needs therefore stops the engine for good.
 
 Output stream
 -------------
