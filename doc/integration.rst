@@ -117,7 +117,7 @@ Rules for the DMA
 
 - After each reset the DMA must finish any packet that the reset cut and then send a one-beat null packet before the first layer descriptor. The decoder drops beats up to the next ``in_last`` after a reset, so a descriptor sent first would be lost.
 - The DMA must answer no tile request made before the reset.
-- A tile of the wrong length does not answer its request, and the engine sends the request again. The DMA must send no configuration packet of the next pass before a tile of the right length has answered the request marked last, repeated or not. A configuration packet sent earlier waits with ``in_ready`` low behind a tile that never comes, and the engine stops for good.
+- A tile of the wrong length does not answer its request, and the engine sends the request again. The DMA must send no configuration packet of the next pass before a tile of the right length has answered the request marked last, repeated or not. A configuration packet sent earlier waits in the input buffer with ``in_ready`` low, so the tile that the pass still needs cannot arrive and the engine stops for good.
 - A refused pass returns the refused word 0xC000_0000 (last and refused flags set) on the descriptor port and no tile request. The check is made when the bitmap has been received, whatever the cause, so a DMA that waits for the word before it sends the bitmap waits for ever. The DMA returns no tile for it and may send the next pass's configuration at once. The rest of the refused pass's configuration packets are dropped.
 
 Port budgets
