@@ -29,7 +29,7 @@ Port                      Direction  Width  Function
 Handshakes
 ----------
 
-A transfer takes place on a rising edge of ``clk`` at which valid and ready are both high. The engine's own valid signals (``desc_valid``, ``out_valid``) are never withdrawn before their transfer, and their data is held unchanged until then. While ``out_valid`` is low, ``out_data`` holds the last beat sent (zero after reset). While ``desc_valid`` is low, ``desc_data`` holds the last word sent (zero after reset). ``in_ready`` may be low for any number of cycles, and the source may change or withdraw ``in_valid`` and ``in_data`` at any time; only transferred beats are read.
+A transfer takes place on a rising edge of ``clk`` at which valid and ready are both high. The engine's own valid signals (``desc_valid``, ``out_valid``) are never withdrawn before their transfer, and their data is held unchanged until then. While ``out_valid`` is low, ``out_data`` holds the last beat sent, and while ``desc_valid`` is low, ``desc_data`` holds the last word sent. Reset clears both, as given under Reset. ``in_ready`` may be low for any number of cycles, and the source may change or withdraw ``in_valid`` and ``in_data`` at any time; only transferred beats are read.
 
 ``in_ready`` never depends combinationally on ``in_valid``, and ``desc_valid`` and ``out_valid`` never depend on the corresponding ready. Back-pressure on the output stream stops the engine between pixels and groups through credits held against its output FIFO, so no beat is lost and the results do not change.
 
@@ -160,7 +160,8 @@ E0        ``in_ready``, ``desc_valid`` and ``out_valid`` fall. A transfer that c
           forgets a tile request taken at E0. An output beat taken at E0 is the last one of the
           abandoned pass. The reset stage asserts.
 E0+1..E1  The interior is reset at every edge, memories aside. The handshake registers stay low.
-          The reset stage releases at E1.
+          ``out_data`` and ``desc_data`` are zero from E0+1 until the engine offers its next output
+          beat and descriptor-port word. The reset stage releases at E1.
 E1+1      The handshake registers may rise, from reset state. ``in_ready`` rises here.
 E1+2      The earliest edge at which an input beat can be transferred.
 ========  ====================================================================================
