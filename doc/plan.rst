@@ -97,7 +97,7 @@ The depthwise weight macro, ``fakeram7_64x256``, is shipped with an empty stub. 
 Throughput
 ----------
 
-A live pixel takes max(ceil(L/2) ceil(N/16), ceil(N/8)) cycles. Skipped pixels and dead channels take none. The engine keeps to this bound while the next row's tile arrives before the current row finishes, and while the output stream is not stalled. A new group starts on the cycle after the last pair of the previous one, and the next pixel on the cycle after the last group.
+A live pixel takes max(ceil(L/2) ceil(N/16), ceil(N/8)) cycles. Skipped pixels and dead channels take none. The engine keeps to this bound while, at each change from output row y to y+1, the last beat of the tile of input row y+2 (the row that output row y+1 needs last) is transferred at least TILE_LEAD_CYCLES cycles before the first output beat of the last live pixel of output row y, and while the output stream is not stalled. At a change of strip the tile is that of input row 1 of the next strip (row 0 when H = 1). The change to the last output row within a strip needs no new tile. A new group starts on the cycle after the last pair of the previous one, and the next pixel on the cycle after the last group.
 
 The sustained workload is one pass with C = 128 and L = 96 live channels, N = 64, a 32 x 16 image in strips of S = 10, and a quarter of the pixels skipped. The testbench counts the cycles from the edge that transfers the layer descriptor's beat to the edge that transfers the pass's last output beat, sums the bound over the pass's live pixels, and prints ``FIGURE throughput_pct X`` with X = 100 times the bound over the cycles. The requirement is X of at least 90.
 
