@@ -74,12 +74,12 @@ The measured figures are release 1.2's, from run 043's databases (the `--record`
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| setup at SS, func | 909 ps, slack >= 0 | +13.2 ps | run 043 (record and release) |
-| setup at FF, func | slack >= 0 | +153.3 ps (+111.8 ps at TT) | run 043 |
-| hold at SS and FF, func | >= 0 | +42.5 ps at SS, +27.0 ps at TT, +13.5 ps at FF | run 043 |
-| shift at 10 ns | setup and hold >= 0 | setup +4,504.2 ps at SS, +4,694.3 ps at FF; hold as in func | run 043 |
-| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +10.3 ps at SS, +151.0 ps at FF; hold +42.5 ps at SS, +13.5 ps at FF; shift as in func | run 043 |
-| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +6.0 ps at SS (split case; +11.1 without buses), worst hold +9.9 ps at FF (split case) on the final database; on the Vt database +6.1 ps at SS (split case; +9.5 without buses) and +9.9 ps at FF | run 043 (scripts/reserved_track_timing.sh) |
+| setup at SS, func | 909 ps, slack >= 0 | +13.2 ps (estimate) | run 043 (record and release) |
+| setup at FF, func | slack >= 0 | +153.3 ps, +111.8 ps at TT (estimates) | run 043 |
+| hold at SS and FF, func | >= 0 | +42.5 ps at SS, +27.0 ps at TT, +13.5 ps at FF (estimates) | run 043 |
+| shift at 10 ns | setup and hold >= 0 | setup +4,504.2 ps at SS, +4,694.3 ps at FF; hold as in func (estimates) | run 043 |
+| setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +10.3 ps at SS, +151.0 ps at FF; hold +42.5 ps at SS, +13.5 ps at FF; shift as in func (estimates) | run 043 |
+| R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +6.0 ps at SS (split case; +11.1 without buses), worst hold +9.9 ps at FF (split case) on the final database; on the Vt database +6.1 ps at SS (split case; +9.5 without buses) and +9.9 ps at FF (estimates) | run 043 (scripts/reserved_track_timing.sh) |
 | throughput (workload) | >= 90% of the bound | 98.3% | run 043 (bench `case=workload`) |
 | bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | run 043 |
 | coverage | 90% lines and branches | 99.1% lines, 99.0% branches | run 043 |
@@ -91,7 +91,7 @@ The measured figures are release 1.2's, from run 043's databases (the `--record`
 | scan | eight balanced chains | 8 chains of 1,392 or 1,393 flops, restitched by clock leaf; shift passes through all eight on the routed netlist | run 043 |
 | reserved M7 tracks | no shape of the block | 0 on the final and on the Vt database | run 043 |
 | Vt mix | SLVT <= 28%, RVT >= 30% | 16.47% SLVT, 9.23% LVT, 74.30% RVT on the final database; 0.94% SLVT, 10.39% LVT, 88.68% RVT after the Vt stage | run 043 |
-| leakage at TT | after the Vt stage at most 35.0 uW of cells (release 1.0's) | 187.0 uW of cells (SLVT 168.1) on the final database, 31.3 uW after the Vt stage; 902.3 uW of macros (estimate); sign-off's 0.9361 mW with the macros against the Vt level's goal of 0.9373 mW | run 043 |
+| leakage at TT | after the Vt stage at most 35.0 uW of cells (release 1.0's) | 187.0 uW of cells (SLVT 168.1) on the final database, 31.3 uW after the Vt stage; 902.3 uW of macros (estimate); sign-off's 0.9361 mW with the macros (estimate) against the Vt level's goal of 0.9373 mW | run 043 |
 | clock insertion, skew | late spread at most 60 ps at SS on the routed wires; mean insertion at most 400 ps at SS and 260 ps at FF (specification, clock tree) | late arrivals 319.9 to 358.6 ps at SS (mean 339.1), late spread 38.7 ps, global skew 84.5 ps with OCV; 198.2 to 231.4 ps at FF (mean 211.9), late spread 33.2 ps (extracted routed wires, scripts/report_clock.tcl); sign-off: latency 313.6 ps at SS, skew 33.2 ps | run 043 |
 | clock slew at TT | 60 ps at register clock pins | 55.3 ps | run 043 |
 | registers at ports | within 5% of the period of the mean clock arrival | 17.7 ps against 45.45 (sign-off's port skew) | run 043 |
@@ -101,8 +101,10 @@ The measured figures are release 1.2's, from run 043's databases (the `--record`
 | LVS | clean | passed | run 043 |
 | slew | Liberty limits | passed (0 over at SS, TT and FF; worst 286.4 ps against 320 ps at FF) | run 043 |
 | routing | no marker, open or short | passed: 0 opens, 0 shorts, 0 rule violations; router 0 markers after 6 passes of the ECO stage's route | run 043 |
-| power (workload) | clock network at most 9.9 mW, total at most 89.0 mW on the final database | 77.97 mW (76.94 mW after the Vt stage), of which the clock network 4.42 mW | run 043 |
+| power (workload) | clock network at most 9.9 mW, total at most 89.0 mW on the final database | 77.97 mW (estimate), of which the clock network 4.42 mW, and 76.94 mW after the Vt stage (estimate) | run 043 |
 | cells that drive nothing | none in the final or Vt database | 0 of 98,190 cells with outputs on both | run 043 (scripts/check_unloaded_cells.tcl) |
+
+Figures marked as estimates count the seven SRAM macros. The fakeram macros have a single typical timing view, which serves every corner, so their timing, power and leakage are estimates.
 
 Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 043 recorded the sign-off figures of both levels of release 1.2 (runs/signoff.csv), and its release run compared its figures with them; release 1.1's were recorded by run 036 and release 1.0's by run 026. The project's CI passed in 590 s on the landing of commit 62bca87, and `.ci/run` passed in 506 s on a clean clone of commit f1c3988 with an empty HOME.
 
