@@ -160,8 +160,9 @@ E0        ``in_ready``, ``desc_valid`` and ``out_valid`` fall. A transfer that c
           forgets a tile request taken at E0. An output beat taken at E0 is the last one of the
           abandoned pass. The reset stage asserts.
 E0+1..E1  The interior is reset at every edge, memories aside. The handshake registers stay low.
-          ``out_data`` and ``desc_data`` are zero from E0+1 until the engine offers its next output
-          beat and descriptor-port word. The reset stage releases at E1.
+          ``out_data`` is zero from E0+1 until the engine offers its next output beat, and
+          ``desc_data`` until it offers its next descriptor-port word. The reset stage releases at
+          E1.
 E1+1      The handshake registers may rise, from reset state. ``in_ready`` rises here.
 E1+2      The earliest edge at which an input beat can be transferred.
 ========  ====================================================================================
