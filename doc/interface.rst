@@ -29,7 +29,7 @@ Port                      Direction  Width  Function
 Handshakes
 ----------
 
-A transfer takes place on a rising edge of ``clk`` at which valid and ready are both high. The engine's own valid signals (``desc_valid``, ``out_valid``) are never withdrawn before their transfer, and their data is held unchanged until then. While ``out_valid`` is low, ``out_data`` holds the last beat sent (zero after reset). While ``desc_valid`` is low, ``desc_data`` holds the last word sent (zero after reset). ``in_ready`` may be low for any number of cycles, and the source may change or withdraw ``in_valid`` and ``in_data`` at any time; only transferred beats are read.
+A transfer takes place on a rising edge of ``clk`` at which valid and ready are both high. The engine's own valid signals (``desc_valid``, ``out_valid``) are never withdrawn before their transfer, and their data is held unchanged until then. While ``out_valid`` is low, ``out_data`` holds the last beat sent, and while ``desc_valid`` is low, ``desc_data`` holds the last word sent. Reset clears both, as given under Reset. ``in_ready`` may be low for any number of cycles, and the source may change or withdraw ``in_valid`` and ``in_data`` at any time; only transferred beats are read.
 
 ``in_ready`` never depends combinationally on ``in_valid``, and ``desc_valid`` and ``out_valid`` never depend on the corresponding ready. Back-pressure on the output stream stops the engine between pixels and groups through credits held against its output FIFO, so no beat is lost and the results do not change.
 
@@ -43,10 +43,10 @@ Type  Packet                  Beats                       Accepted
 ====  ======================  ==========================  ===========================================
 0x00  null                    1                           always, and discarded
 0x01  layer descriptor        1                           while idle or configuring
-0x02  channel-live bitmap     2                           after the descriptor
-0x03  depthwise weights       1 + 2P                      after the bitmap
-0x04  pointwise weights       1 + 2GP                     after the depthwise weights
-0x05  pointwise table         1 + ceil(N/2)               after the pointwise weights
+0x02  channel-live bitmap     2                           directly after the descriptor
+0x03  depthwise weights       1 + 2P                      directly after the bitmap
+0x04  pointwise weights       1 + 2GP                     directly after the depthwise weights
+0x05  pointwise table         1 + ceil(N/2)               directly after the pointwise weights
 0x08  tile                    1 + ceil(ceil(s/2) P / 2)   while a tile request is outstanding
 ====  ======================  ==========================  ===========================================
 
@@ -74,7 +74,7 @@ Channel-live bitmap
 
 The second beat holds the channel-live bitmap: bit c is set when input channel c is live. L is the number of set bits, from 0 to 128. Live channels are numbered in ascending channel order, so live channel i is the channel of the (i+1)-th set bit, and compacted pair k holds live channels 2k and 2k+1.
 
-The pass is refused when S is odd, S is 0, S is over 64, or (S/2) P is over 256, since a tile row of the strip would not fit one row buffer. For a refused pass the engine sends the refused word (0xC000_0000, both the last and the refused flag set) on the descriptor port, requests no tile, and returns to idle, so that the remaining configuration packets of that pass are dropped as unexpected. The DMA returns no tile for the refused word and may then send the next pass's configuration.
+The pass is refused when S is odd, S is 0, S is over 64, or (S/2) P is over 256, since a tile row of the strip would not fit one row buffer. The check is made when the bitmap has been received, whatever the cause. For a refused pass the engine sends the refused word (0xC000_0000, both the last and the refused flag set) on the descriptor port, requests no tile, and returns to idle, so that the remaining configuration packets of that pass are dropped as unexpected. The DMA returns no tile for the refused word and may then send the next pass's configuration.
 
 Depthwise weights
 ~~~~~~~~~~~~~~~~~
@@ -126,7 +126,7 @@ Bits     Field    Meaning
 [31]     last     set on the last request of a pass, and in the refused word
 =======  =======  =====================================================
 
-The DMA answers each request with one tile packet, in order. At most one request is outstanding: the next one is sent only after the tile of the previous one has been received. A tile of the wrong length is discarded and the same request is sent again. The DMA must send no configuration packet of the next pass before it has answered the request marked last. Configuration packets that arrive earlier wait with ``in_ready`` low until the pass has sent its last output beat, so a configuration packet sent ahead of a tile that the pass still needs stops the engine for good.
+The DMA answers each request with one tile packet, in order. At most one request is outstanding: the next one is sent only after the tile of the previous one has been received. A tile of the wrong length does not answer its request. It is discarded and the same request is sent again. The DMA must send no configuration packet of the next pass before a tile of the right length has answered the request marked last, repeated or not. A configuration packet that arrives earlier waits. The input buffer takes up to two beats of the waiting traffic, the packet's header and one beat more, and ``in_ready`` then stays low until the pass has ended. A pass ends after its last output beat or, when it has no live pixel, once its last tile has been taken and its rows processed. A configuration packet sent ahead of a tile that the pass still needs therefore stops the engine for good.
 
 Output stream
 -------------
@@ -140,8 +140,9 @@ The decoder accepts a packet only in the state that expects it, and only with ex
 
 - A null packet is discarded in every state.
 - A layer descriptor received while idle or at any point of the configuration starts the configuration afresh.
-- A configuration packet that arrives while a pass runs, that is from the end of the pointwise table until the last output beat of the pass, waits with ``in_ready`` low. It is then decoded in the idle state.
-- A tile is accepted only while a request is outstanding. A short tile (``in_last`` early) or a long one (no ``in_last`` on its last beat) is discarded, its remaining beats up to ``in_last`` are dropped, and the request is sent again.
+- A configuration packet of a type already received in the configuration is dropped and writes nothing. Only a layer descriptor restarts the configuration.
+- A configuration packet that arrives while a pass runs, that is from the end of the pointwise table until the end of the pass, waits in the input buffer. The buffer takes its header and one beat more, and ``in_ready`` then stays low. The packet is decoded in the idle state once the pass has ended.
+- A tile is accepted only while a request is outstanding. A short tile (``in_last`` early) or a long one (no ``in_last`` on its last beat) is discarded, its remaining beats up to ``in_last`` are dropped, and the request is sent again. For a long tile the request is sent again a few cycles after the beat that should have carried ``in_last``, while the rest of the tile may still be arriving, so the DMA must take a request for a tile that it is still sending.
 - A weight or table packet of the wrong length is dropped. Words that it wrote before the error was seen are written again by the packet that replaces it.
 
 After every reset the decoder drops beats up to and including the next ``in_last``, because a reset may have cut a packet that the source then finishes. The source must therefore, after every reset, first finish any packet that the reset cut and then send a null packet, before the first layer descriptor. The null packet is dropped (or, when a cut packet was finished, discarded as a null packet), so a source that starts with the descriptor would lose it. The DMA must answer no tile request that was made before the reset.
@@ -159,7 +160,9 @@ E0        ``in_ready``, ``desc_valid`` and ``out_valid`` fall. A transfer that c
           forgets a tile request taken at E0. An output beat taken at E0 is the last one of the
           abandoned pass. The reset stage asserts.
 E0+1..E1  The interior is reset at every edge, memories aside. The handshake registers stay low.
-          The reset stage releases at E1.
+          ``out_data`` is zero from E0+1 until the engine offers its next output beat, and
+          ``desc_data`` until it offers its next descriptor-port word. The reset stage releases at
+          E1.
 E1+1      The handshake registers may rise, from reset state. ``in_ready`` rises here.
 E1+2      The earliest edge at which an input beat can be transferred.
 ========  ====================================================================================
@@ -175,8 +178,9 @@ Case                                                Outcome
 row-buffer slot read and fill                       never in the same cycle: the filling slot is not one of the three
                                                     read slots, and a slot is refilled only after the last pixel that
                                                     reads it has issued
-weight or table write against a pass in flight      cannot happen: configuration waits with ``in_ready`` low until the
-                                                    pass has sent its last output beat
+weight or table write against a pass in flight      cannot happen: the input buffer takes up to two beats of the
+                                                    configuration, and ``in_ready`` then stays low until the pass
+                                                    has ended
 configuration against a pass draining               waits in the same way
 tile against a configuration in progress            dropped as unexpected
 reset against an input transfer                     the beat taken at E0 is discarded, see Reset
