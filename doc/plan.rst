@@ -56,7 +56,8 @@ skip-list walker  ``dsc_walker``            searches the live bitmap for the nex
                                             cycle and gives their prefix-sum compacted pair address; finds
                                             the next live pixel of the row in zero cycles
 tile scheduler    ``dsc_tile_sched``        sends the tile requests, keeps one tile in flight ahead of compute,
-                                            tracks which row buffer holds which input row
+                                            tracks which row buffer holds which input row, and has the next
+                                            row job waiting before the current row ends
 depthwise         ``dsc_dw_engine`` x 2     3x3 multiply-accumulate of one channel at one pixel per cycle,
                                             bias and requantization
 pointwise lanes   ``dsc_pw_lane`` x 16      two products per cycle, 24-bit running sum with bias preload,
@@ -97,7 +98,7 @@ The depthwise weight macro, ``fakeram7_64x256``, is shipped with an empty stub. 
 Throughput
 ----------
 
-A live pixel takes max(ceil(L/2) ceil(N/16), ceil(N/8)) cycles. Skipped pixels and dead channels take none. The engine keeps to this bound while, at each change from output row y to y+1, the last beat of the tile of input row y+2 (the row that output row y+1 needs last) is transferred at least TILE_LEAD_CYCLES cycles before the first output beat of the last live pixel of output row y, and while the output stream is not stalled. At a change of strip the tile is that of input row 1 of the next strip (row 0 when H = 1). The change to the last output row within a strip needs no new tile. A new group starts on the cycle after the last pair of the previous one, and the next pixel on the cycle after the last group.
+A live pixel takes max(ceil(L/2) ceil(N/16), ceil(N/8)) cycles. Skipped pixels and dead channels take none. The engine keeps to this bound from each live pixel A to the next live pixel B of the pass, within a row, across a row or strip change and across rows whose pixels are all skipped, while the output stream is not stalled and the tile that B's row needs last has its last beat transferred at least 26 cycles before the edge that transfers A's first output beat. For B in output row r that tile is input row r + 1 of B's strip, or row r when r is the strip's last row. Tiles come in request order, so the earlier ones are in by then as well. The 26 cycles are the decoder's 5 from a tile's last beat to its receipt, 2 for the next row job to load and be taken, and 19 from the last pair of a pixel's first group to its first output beat. The four row buffers hold input rows r - 1 to r + 2 while output row r runs, so the tile can be in time across one skipped row only where A's row is the strip's first row or B's row is its last, and across two only where both hold. A new group starts on the cycle after the last pair of the previous one, and the next pixel on the cycle after the last group.
 
 The sustained workload is one pass with C = 128 and L = 96 live channels, N = 64, a 32 x 16 image in strips of S = 10, and a quarter of the pixels skipped. The testbench counts the cycles from the edge that transfers the layer descriptor's beat to the edge that transfers the pass's last output beat, sums the bound over the pass's live pixels, and prints ``FIGURE throughput_pct X`` with X = 100 times the bound over the cycles. The requirement is X of at least 90.
 
@@ -115,7 +116,8 @@ Gate                                      Registers                             
 ========================================  =======================================  ===========================================
 ``u_out.slots[e].u_clock_gate``           output FIFO entry e (64 flops, 22)       ``beat_valid`` with the write pointer on e
 ``u_tile_sched.skips[s].u_clock_gate``    skip bitmap of ring slot s (64, 4)       ``tile_received`` with ``fill_slot`` on s
-``u_tile_sched.u_row_gate``               row job handed to the walker (73)        ``!row_valid && row_ready``
+``u_tile_sched.u_row_gate``               row job waiting for the walker (73)      ``job_ready`` with no job waiting, the
+                                                                                   walker idle or ``pixel_end``
 ``u_walker.u_pixel_gate``                 columns left, column, slots (78)         ``row_accept || pixel_end``
 ``u_decoder.u_descriptor_gate``           layer descriptor fields (65)             ``load_descriptor``
 ``u_decoder.u_bitmap_gate``               channel-live bitmap (128)                ``load_bitmap``
@@ -126,7 +128,7 @@ Gate                                      Registers                             
 ``u_requant.units[i].u_table_gate``       scale and shift entries of unit i (168)  table write to an output of unit i
 ========================================  =======================================  ===========================================
 
-The walker reads the row job only while ``row_valid`` is high, and the job's sources hold while it waits, so it is loaded only on the edge that raises ``row_valid``. The check registers keep their own check steps behind their gate. The registers at the ports (the input skid buffer, ``out_data`` and ``desc_data``) stay on the ungated clock, because a gate in their clock path would move them away from the mean clock arrival that the port budgets count from. Every gate's test enable is ``scan_en``.
+The walker takes the waiting row job when it is idle or on the last pixel of its row, and the next job loads on the same edge. A row whose pixels are all skipped is retired by the scheduler and never reaches the walker, and its ring slots are released when the last live row ahead of it ends. The row gate opens on the wider condition in the table, which leaves out the zero test of the columns that ends a row, so a hold multiplexer keeps the waiting job. The check registers keep their own check steps behind their gate. The registers at the ports (the input skid buffer, ``out_data`` and ``desc_data``) stay on the ungated clock, because a gate in their clock path would move them away from the mean clock arrival that the port budgets count from. Every gate's test enable is ``scan_en``.
 
 ======  ===============  ==============
 Mode    Clock            Case analysis
@@ -140,7 +142,7 @@ Every flop is replaced by a scan flop after synthesis and stitched by location i
 Test plan
 ---------
 
-The testbench replays the cases in ``tests/cases``. They are generated from fixed seeds by ``model/gen_cases.py`` with the reference model ``model/dsc_model.py``, which follows this specification and the interface document. A case holds the input beats of each pass, the tile requests that the engine must send, the tiles that answer them and the output beats that it must return. The testbench compares every descriptor-port word and every output beat. For each pass it also has the throughput bound, the sum over live pixels of max(ceil(L/2) ceil(N/16), ceil(N/8)), against which it checks the cycle count.
+The testbench replays the cases in ``tests/cases``. They are generated from fixed seeds by ``model/gen_cases.py`` with the reference model ``model/dsc_model.py``, which follows this specification and the interface document. A case holds the input beats of each pass, the tile requests that the engine must send, the tiles that answer them and the output beats that it must return. The testbench compares every descriptor-port word and every output beat. For each pass it also has the throughput bound, the sum over live pixels of max(ceil(L/2) ceil(N/16), ceil(N/8)), against which it checks the cycle count. Between consecutive live pixels of a pass it also checks that the first output beats are exactly the bound apart, wherever the Throughput section promises it: the output stream stayed ready from the first beat to the second and had been seen empty since its last stall, and the tile that the second pixel's row needs last came in 26 cycles or more ahead. It prints how many pairs it checked within rows, at row changes, at strip changes and across skipped rows, and a run can require a least number of each (``+min_checks``).
 
 Pixels, taps, weights, biases, scales, shifts and skip bitmaps are random. So are the reserved bits of every header and word, the unused half of the last beat of a tile or pointwise table, the weights for output channels N and above, and every byte and field of the missing channel when L is odd. The engine must ignore all of them. Before a case is written, the model decodes its beats with its own packet decoder, runs the passes from the decoded memories and checks the requests and results against a direct evaluation of the arithmetic. The unit tests in ``model/test_model.py`` compare the requantizer, the 24-bit wrap, the packet fields and a single-pixel pass with values worked by hand.
 
@@ -158,6 +160,7 @@ errors        3       26        66            88            bad, unknown and mis
 reset         1       10        90            300           plain pass for the reset tests
 backpressure  7       67        1,059         1,438         short groups that stall on the output stream
 channels      776     776       3,582         8,694         live sets that exercise every step of the search
+pacing        15      106       4,941         6,013         light layers with bounds of 1 to 8 cycles a pixel
 ============  ======  ========  ============  ============  ==================================================
 
 The workload is the pass of the throughput requirement: 96 live channels at random positions among 128, N = 64, a 32 x 16 image in strips of 10, 10, 10 and 2 columns, 128 of the 512 pixels skipped at random, and ReLU on the depthwise stage.
@@ -169,6 +172,8 @@ The arithmetic case exposes the depthwise results through an identity pointwise 
 The capacity case runs three descriptors exactly at capacity, (S/2) P = 256 with S = 8, 16 and 64, and one with S = 2 and all channels live. Between them come eight refused descriptors: one pair over capacity (S = 16, L = 65), the smallest product over capacity (S = 12, L = 86, 258 words), odd S (S = 9 with L = 112, and S = 3), S = 0, S = 66, S = 64 with P = 9, and S = 127. Each refused descriptor is followed by the rest of its configuration packets, which must be dropped, and then by a valid pass.
 
 The errors case sends null packets between packets, unknown types 0x06, 0x48, 0x81 and 0xFF of one to three beats, a descriptor and a bitmap of the wrong length, a short and a long packet of each weight and table type followed by the correct one, tiles while idle, while configuring and while the previous pass drains, and configuration packets out of order. Descriptors restart a configuration after its depthwise weights and after its pointwise weights. Requests are answered by short tiles, by long tiles and by a tile of another strip's length, each followed by the repeated request and the correct tile. The last pass has no live channel, so its tiles are headers alone.
+
+The pacing case runs fifteen light layers whose bounds of 1 to 8 cycles a pixel show any lost cycle between pixels: one to six rows, one to four strips, and rows whose pixels are all skipped where the four row buffers can still take the next tile in time. Its first two passes are W = 16, S = 16, N = 64 and L = 0, three rows high and four rows high with row 1 skipped. With L = 0 a tile is its header beat alone, so the tiles keep ahead even at a bound of 1. It runs in the capacity run (``+case=capacity,pacing``), which requires at least 1,500 checks within rows, 36 at row changes, 12 at strip changes and 10 across skipped rows.
 
 The reset case is a single pass of 8 x 5 pixels in two strips with L = 10 and N = 20. The testbench replays it after each reset that it applies.
 
