@@ -27,7 +27,8 @@ proc extract_with_buses {odb dir} {
 # The database in the session must hold the buses (add_reserved_buses), and both corners' libraries must be
 # loaded. As in R14's check, the constraints are read with the parasitics without buses, since the port
 # budgets count from the register nearest the mean clock arrival. scan_en is left free so that one session
-# holds the functional and the shift paths; it is constant in both modes, so no path starts at it.
+# holds the functional and the shift paths, its own hold paths among them. It changes only between slow shift
+# cycles, so its setup at the functional period is left out here.
 proc load_split_case {dir} {
   global func_sdc
   foreach corner {slow fast} {
@@ -36,7 +37,7 @@ proc load_split_case {dir} {
   set ::clock_tree_built 1
   read_constraints $func_sdc
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner -min -keep_capacitive_coupling -coupling_reduction_factor 0 $dir/dsc_top_bus_coupling.spef
