@@ -132,8 +132,10 @@ The walker reads the row job only while ``row_valid`` is high, and the job's sou
 Mode    Clock            Case analysis
 ======  ===============  ==============
 func    ``clk``, 909 ps  scan_en = 0
-shift   ``clk``, 10 ns   scan_en = 1
+shift   ``clk``, 10 ns   none
 ======  ===============  ==============
+
+The shift mode leaves ``scan_en`` free, so that both of its values are timed at 10 ns and ``scan_en`` itself is timed as an input with the shift mode's 5 ns budget, to the scan enable of every scan flop and the test enable of every clock gate. Held at 1, it would stop OpenSTA from passing a clock edge through any clock gate, and the registers behind the gates would have no clock in that mode. The place stage reads the shift constraints on the placed netlist and stops unless ``check_setup`` is clean, every register has a clock edge and every scan enable and clock gate test enable has a setup and hold check.
 
 Every flop is replaced by a scan flop after synthesis and stitched by location into eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``. The scan ports are declared in the RTL, with ``scan_out`` tied low there.
 
@@ -366,7 +368,7 @@ Stage           Database                Work
 2_2_scan        ``2_2_scan.odb``        every flop replaced by its scan twin
 2_3_pdn         ``2_3_pdn.odb``         power grid
 3_place         ``3_place.odb``         cells that drive nothing removed, placement, port buffers,
-                                        setup repair
+                                        setup repair, check of the shift constraints
 3_stitch        ``3_stitch.odb``        scan chains stitched by location
 4_cts           ``4_cts.odb``           clock tree, setup repair at SS, hold repair at SS and FF
 5_1_groute      ``5_1_groute.odb``      global route, repair on routed estimates
@@ -441,7 +443,7 @@ On the routed wires of release 1.2 (run 043) the tree measured a late spread of 
 
 After the tree the functional constraints are read again, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF together. ``scripts/report_clock.tcl`` reports insertion, spread and skew at one corner a session, and ``scripts/picture_clock.tcl`` draws the nets between clock cells over the floorplan.
 
-The flow leaves ``scan_en`` free, so that hold repair also covers the shift paths from each flop to the next flop's scan input. Its setup at the functional period is excluded from repair, because ``scan_en`` changes only between shift cycles at 10 ns. Sign-off holds it constant in each mode.
+The flow leaves ``scan_en`` free, so that hold repair also covers the shift paths from each flop to the next flop's scan input. Its setup at the functional period is excluded from repair, because ``scan_en`` changes only between shift cycles at 10 ns. Sign-off holds it at 0 in the functional mode and times it in the shift mode. The Vt stages time its hold paths as the repair stages do.
 
 Routing and closure
 ~~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ The Vt stage
 
 ``flow/vt.tcl`` reads the final database of the ``dsc`` flow (``6_final.odb``) and writes ``7_vt.odb`` with its DEF, netlist, parasitics and GDS. The three flavours of every ASAP7 cell have the same size, site, pin shapes and obstructions and differ only in their implant layers. The stage checks this on all 212 cells of the kit before it changes any, so a swap moves no wire and the routing is kept as it is. Fill cells then take the flavour of the cell on their left, as the fill step placed them, so that no narrow implant island is left between two changed cells.
 
-Timing is taken in one session with the SS and FF corners, with a bus on every reserved M7 track, in the split case of the design review's R14: the routed wires are extracted with and without the buses by the steps of R14's own check (``scripts/reserved_track_timing.tcl``), the constraints are read with the parasitics without buses, and then each corner reads the coupling to the buses counted 0 times for early paths (buses switching with the victim) and twice for late ones (against it). That case is the worst of R14's for setup and for hold, and never better than sign-off's timing without buses, so a swap that keeps its margins keeps both R14's check and sign-off's slack. The functional constraints are read with ``scan_en`` left free, so that the shift paths' hold checks stand beside the functional paths, and no path starts at ``scan_en``, which is constant in both modes. The buses leave the database before it is written. A swap must keep these margins:
+Timing is taken in one session with the SS and FF corners, with a bus on every reserved M7 track, in the split case of the design review's R14: the routed wires are extracted with and without the buses by the steps of R14's own check (``scripts/reserved_track_timing.tcl``), the constraints are read with the parasitics without buses, and then each corner reads the coupling to the buses counted 0 times for early paths (buses switching with the victim) and twice for late ones (against it). That case is the worst of R14's for setup and for hold, and never better than sign-off's timing without buses, so a swap that keeps its margins keeps both R14's check and sign-off's slack. The functional constraints are read with ``scan_en`` left free, so that the shift paths' hold checks, those from ``scan_en`` among them, stand beside the functional paths. Its setup at the functional period is left out, since it changes only between shift cycles. The buses leave the database before it is written. A swap must keep these margins:
 
 ==============  ==========  ==========================================================
 Check           Margin      Held at
