@@ -71,15 +71,13 @@ proc estimate_from_placement {} {
 
 # constraints
 # the port budgets count from the mean arrival of the built tree, so the SDC must see it as built
-proc read_mode_constraints {sdc block check} {
+proc read_mode_constraints {sdc block} {
   set built [tree_built $block]
   if {$built} {
     set ::clock_tree_built 1
   }
   read_constraints $sdc
-  if {$check} {
-    check_constraints
-  }
+  check_constraints
   if {$built} {
     set_propagated_clock [all_clocks]
   }
@@ -147,9 +145,7 @@ if {$step in {func shift}} {
       read_spef -corner $scene $views_dir/dsc_top_$tag.spef
     }
   }
-  # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so check_setup
-  # is left to the functional mode
-  read_mode_constraints constraints/dsc_$step.sdc $block [expr {$step eq "func"}]
+  read_mode_constraints constraints/dsc_$step.sdc $block
   set sdc $views_dir/dsc_top_$step.sdc
   write_sdc -no_timestamp $sdc
 
@@ -234,7 +230,7 @@ if {[string match buses* $step]} {
   set lib_file $views_dir/dsc_top_$model.lib
 }
 set block [ord::get_db_block]
-read_mode_constraints $model_sdc $block 1
+read_mode_constraints $model_sdc $block
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set nominal_lib $work_dir/[file rootname [file tail $lib_file]]_[expr {[string match buses* $step] ? "buses_" : ""}]nominal.lib
