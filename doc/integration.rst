@@ -136,7 +136,7 @@ scan                450 ps      ``scan_en`` and ``scan_in`` west, ``scan_out`` e
 clock                           ``clk``, west
 ==================  ==========  =====================================================
 
-In scan shift (100 MHz) every port has 5 ns, ``scan_en`` included. The shift constraints hold no port constant, so that every clock gate passes the clock and ``scan_en`` is timed to every scan enable and clock gate test enable. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each port.
+In scan shift (100 MHz) every port has 5 ns, ``scan_en`` included. The shift constraints hold no port constant, so that every clock gate passes the clock and ``scan_en`` is timed to every scan enable and clock gate test enable. The Liberty models are written from the functional constraints, which hold ``scan_en`` low, so they carry no arc of ``scan_en``. The top level times the shift mode from the netlist and SPEF with ``dsc_top_shift.sdc``. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each port.
 
 Metal and the reserved M7 tracks
 --------------------------------

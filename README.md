@@ -170,7 +170,7 @@ Tools the project needs: `signoff` (the project's sign-off command), OpenROAD-fl
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through global placement in build/ci with the chains stitched on that placement, the floorplan and scan chain check, and `signoff run --early` on the globally placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=4`, with the flow beside the sign-off runs |
+| `make ci` | the test command: cases against their generator, model unit tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% of lines and branches), the flow through global placement in build/ci with the shift constraints checked on that placement (`check_setup` clean, a clock edge at every register, a setup and a hold check at every scan enable) and the chains stitched on it, the floorplan and scan chain check, and `signoff run --early` on the globally placed database. `.ci/run` installs what is missing and runs it as `make -j 5 -k ci NUM_CORES=4 SIGNOFF_CORES=4`, with the flow beside the sign-off runs |
 | `make bench` | the twelve bench runs in Verilator, outside sign-off |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement; each stage restarts only when its inputs change |
 | `make final` | the stages after placement: scan stitching, clock tree, global route, the repair stage, detailed route, the ECO stage, the Vt repair stage, fill, GDS and the routed picture |
