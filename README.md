@@ -110,7 +110,7 @@ Layout and sign-off figures come from the run records in [runs/](runs/); each fi
 
 ## RTL freeze
 
-The RTL is frozen at commit 7de68dc, and the review findings are covered by tests (see the design review). After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Releases 1.0 and 1.1 have the frozen RTL. Release 1.2 has two changes, each with its reason from a report (run 041), and its equivalence of the netlists, bench, coverage and mutants passed in run 043: the prefix adders build only the carry and group-propagate nodes that reach the sum (commit 1618f99), since the kept nodes below twice each level's distance and the top carry drove nothing (3,513 cells after synthesis, 447 in release 1.1's final database), and 57 clock gates stop registers that load only on rare events (commits 3e222dc to 8881eb4), which the workload's clock-gate duty report found idle on the ungated clock. The outline stays frozen. The frozen figures, from the synthesized netlist of run 008:
+The RTL is frozen at commit 7de68dc, and the review findings are covered by tests (see the design review). After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Releases 1.0 and 1.1 have the frozen RTL. Release 1.2 has two changes, each with its reason from a report (run 041), and its equivalence of the netlists, bench, coverage and mutants passed in run 043: the prefix adders build only the carry and group-propagate nodes that reach the sum (commit 1618f99), since the kept nodes below twice each level's distance and the top carry drove nothing (3,513 cells after synthesis, 447 in release 1.1's final database), and 57 clock gates stop registers that load only on rare events (commits 3e222dc to 8881eb4), which the workload's clock-gate duty report found idle on the ungated clock. The present RTL adds a third change, for a failing test (commit ecf9267): the testbench's check of the throughput bound between live pixels found three cycles lost at every row change, strip change and step across rows whose pixels are all skipped, and the tile scheduler now has the next row job waiting before the current row ends. The outline stays frozen. The frozen figures, from the synthesized netlist of run 008:
 
 | Item | Value |
 | --- | --- |
