@@ -41,3 +41,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,design_area_um2,cell_ar
 040-release-1.1-rebuild,2026-12-24,db9959a,signoff,13.5,0.0,11.0,n/a,pass,n/a,14336.3
 042-clock-trunk-present-rtl,2026-12-24,d7d957d,groute,-5.7,-7.1,4.2,0,n/a,n/a,n/a
 043-release-1.2,2026-12-24,1ab23db,signoff,13.2,0.0,13.5,n/a,pass,n/a,13300.9
+044-row-job-and-shift-mode,2026-12-24,9c47b37,signoff,16.1,0.0,13.9,n/a,pass,n/a,13314.5
