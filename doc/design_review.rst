@@ -45,10 +45,10 @@ R13    high      After reset the decoder drops the first packet, so a DMA    Aft
 R14    medium    The flow leaves the reserved M7 tracks empty, but in the    The final database is also extracted with wires on every    ``scripts/reserved_track_timing.sh``
                  SoC they carry switching buses, so M7 nets beside them      reserved track, and setup and hold are closed on that       on the final and Vt databases, part of
                  gain capacitance and crosstalk that sign-off never saw.     copy; the hand-off timing views come from it.               ``make signoff``; first run in run 014,
-                                                                                                                                         passed in runs 021, 026, 028, 036 and
-                                                                                                                                         043; worst +6.0 ps setup at SS (final
-                                                                                                                                         database), +9.9 ps hold at FF (split
-                                                                                                                                         case, run 043)
+                                                                                                                                         passed in runs 021, 026, 028, 036, 043
+                                                                                                                                         and 044; worst +9.1 ps setup at SS (Vt
+                                                                                                                                         database), +8.1 ps hold at FF (split
+                                                                                                                                         case, run 044)
 R15    high      With a reset of one cycle, ``out_valid`` could rise on the  The handshake registers stay low while ``rst_n`` or the     the ``pulse`` reset runs
                  edge that resets the interior, from an old non-empty FIFO,  reset stage is asserted.
                  and send a stale beat or tile request.

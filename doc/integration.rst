@@ -1,7 +1,7 @@
 Jeonju-DSC integration notes
 ============================
 
-Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. A release is its commit. Release 1.2 (commit 1ab23db) hands over the views of run 043's Vt database. Run 043's ``make signoff`` with ``--record``, in a clean clone of commit 62bca87 with a new, empty build folder, built every stage at 14 threads from synthesis to the Vt stage, wrote every view and passed on both levels; 1ab23db adds only the recorded figures, and ``make signoff`` with ``--release`` in a clean checkout of it found every stage's and the views' inputs unchanged and passed on both levels. Release 1.1 (commit db9959a) handed over run 036's views, whose clock insertion is 38.1 ps (SS) and 29.6 ps (FF) later on average than release 1.2's, so the two releases' views must not be mixed. Release 1.0 (commit 7292491) handed over run 026's views; a rebuild of its flow gave a different layout that failed sign-off on port skew (run 030), and its views must not be mixed with a later release's.
+Jeonju-DSC is delivered as one hard macro, ``dsc``, with top module ``dsc_top``, on a die of 242.676 x 173.340 um. This note lists what the NPU's integration must provide and what it can rely on. Port functions and protocols are in the Jeonju-DSC interface document, and the floorplan, grid and pin map are derived in the Jeonju-DSC specification. A release is its commit. The present layout, run 044's (built and signed off on commit 9c47b37, figures recorded in commit d8722b1), is signed off on both levels but is not a release. It changes the row job and the shift constraints, and its views must not be mixed with release 1.2's, since its clock insertion is 39.2 ps (SS) and 30.0 ps (FF) later on average. Release 1.2 (commit 1ab23db) hands over the views of run 043's Vt database. Run 043's ``make signoff`` with ``--record``, in a clean clone of commit 62bca87 with a new, empty build folder, built every stage at 14 threads from synthesis to the Vt stage, wrote every view and passed on both levels; 1ab23db adds only the recorded figures, and ``make signoff`` with ``--release`` in a clean checkout of it found every stage's and the views' inputs unchanged and passed on both levels. Release 1.1 (commit db9959a) handed over run 036's views, whose clock insertion is 38.1 ps (SS) and 29.6 ps (FF) later on average than release 1.2's, so the two releases' views must not be mixed. Release 1.0 (commit 7292491) handed over run 026's views; a rebuild of its flow gave a different layout that failed sign-off on port skew (run 030), and its views must not be mixed with a later release's.
 
 Views
 -----
@@ -76,7 +76,7 @@ free and 270 pin shapes clear. Run 036 wrote release 1.1's views from its Vt dat
 the check passed with a worst difference of 0.00 ps at SS and at FF over 490 figures each; the LEF check
 found 1,265 reserved M7 tracks free and 270 pin shapes clear. Run 043 wrote release 1.2's views in the same
 way: worst difference -0.01 ps at SS and 0.00 ps at FF over 490 figures each, and the LEF check found 1,265
-reserved M7 tracks free and 270 pin shapes clear. Views of run 023 must not be used.
+reserved M7 tracks free and 270 pin shapes clear. Run 044 wrote the present layout's views in the same way: worst difference 0.00 ps at SS and -0.01 ps at FF over 490 figures each, and the LEF check found 1,265 reserved M7 tracks free and 270 pin shapes clear. Views of run 023 must not be used.
 
 Pin map
 -------
@@ -108,7 +108,7 @@ The stream buses take every eighth M4 track, so the top level has seven free tra
 Clock and reset
 ---------------
 
-The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 043 (release 1.2), with the routed wires extracted (scripts/report_clock.tcl, run 043), the register and macro clock pins see 319.9 to 358.6 ps of late insertion at SS (mean 339.1 ps; 274.1 ps earliest with the 5% early derate) and 198.2 to 231.4 ps at FF (mean 211.9 ps; 171.1 ps earliest with the derate). The seven SRAM clock pins see 319.9 to 346.2 ps at SS. The top level's tree must balance this insertion, which is 38.1 ps (SS) and 29.6 ps (FF) less than release 1.1's mean (377.2 and 241.5 ps, run 036) and 92.5 and 54.4 ps less than release 1.0's (431.6 and 266.3 ps, run 027): a top balanced to an earlier release clocks release 1.2's registers that much early. The Vt stage keeps every clock network cell and wire, so these figures stand for its database too. The registers on port paths lie within 17.7 ps of the mean clock arrival (sign-off's port skew on run 043, against its limit of 45.45 ps, 5% of the period; release 1.0: 42.1 ps). The clock slew at TT is 55.3 ps at most (sign-off, run 043; limit 60 ps). The models of the final database give the figures to balance against.
+The block has one clock, ``clk``, with a period of 909 ps at the SS corner (0.63 V, 100 C). Hold is closed at the FF corner as well. The block's timing uses 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. There is no clock output and no generated clock. The top level's tree must balance the block's insertion delay, which the timing models carry. On the final database of run 044 (the present layout), with the routed wires extracted (scripts/report_clock.tcl), the register and macro clock pins see 306.6 to 397.3 ps of late insertion at SS (mean 378.3 ps) and 199.8 to 255.0 ps at FF (mean 241.9 ps), the registers on port paths lie within 18.9 ps of the mean clock arrival, and the clock slew at TT is 56.4 ps. The figures below are release 1.2's. On the final database of run 043 (release 1.2), with the routed wires extracted (scripts/report_clock.tcl, run 043), the register and macro clock pins see 319.9 to 358.6 ps of late insertion at SS (mean 339.1 ps; 274.1 ps earliest with the 5% early derate) and 198.2 to 231.4 ps at FF (mean 211.9 ps; 171.1 ps earliest with the derate). The seven SRAM clock pins see 319.9 to 346.2 ps at SS. The top level's tree must balance this insertion, which is 38.1 ps (SS) and 29.6 ps (FF) less than release 1.1's mean (377.2 and 241.5 ps, run 036) and 92.5 and 54.4 ps less than release 1.0's (431.6 and 266.3 ps, run 027): a top balanced to an earlier release clocks release 1.2's registers that much early. The Vt stage keeps every clock network cell and wire, so these figures stand for its database too. The registers on port paths lie within 17.7 ps of the mean clock arrival (sign-off's port skew on run 043, against its limit of 45.45 ps, 5% of the period; release 1.0: 42.1 ps). The clock slew at TT is 55.3 ps at most (sign-off, run 043; limit 60 ps). The models of the final database give the figures to balance against.
 
 ``rst_n`` is synchronous to ``clk`` and active low, with an input budget of 450 ps. The block holds its handshake outputs low from the first edge that samples ``rst_n`` low, and accepts its first input beat on the second edge after ``rst_n`` is sampled high.
 
@@ -146,7 +146,7 @@ The block routes its signals on M1 to M7. M8 (horizontal) and M9 (vertical) carr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 77.97 mW at TT on run 043's final database, the release 1.2 database, and sign-off's static analysis of each rail there (run 043) gave a worst drop of 0.68% (4.75 mV) on VDD and 0.77% (5.38 mV) on VSS. On the Vt database the drops are VDD 0.68% (4.75 mV) and VSS 0.75% (5.27 mV). The worst rail, VSS, leaves 1.23% of the 2% to the levels above, so the top level's grid and package may take at most 1.23% (8.6 mV) of the drop at the block's M9 straps under release 1.2. Its worst point lies at x = 24.7, y = 26.5 um, beside the head and root buffers of one ungated clock region (run 043). Release 1.1 left 0.88% (6.2 mV) to the levels above, with its worst point among eleven BUFx24 clock buffers of one clock gate's region (runs 036 and 040). The drop moves with the layout on the same grid: release 1.0's final database (run 026) read 0.83% on VDD and 0.77% on VSS, release 1.1's 1.02% and 1.12% (run 036), and the final databases of runs 020 and 023 read 0.99% (6.91 mV) on VSS.
+The block has one supply pair, ``VDD`` and ``VSS``, with block pins on the M9 straps. The static IR drop inside the block is held to 2% per rail at the workload's power, counting 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro. The drop of the top level's grid adds to it, so the SoC's IR budget must be shared between the two levels. With the block's grid fed at its M9 straps, the workload drew 77.62 mW at TT on run 044's final database (the present layout), and sign-off's static analysis gave a worst drop of 0.75% (5.26 mV) on VDD and 0.84% (5.86 mV) on VSS, 0.74% and 0.83% on the Vt database, which leaves 1.16% (8.1 mV) to the levels above. Under release 1.2 the workload drew 77.97 mW at TT on run 043's final database, the release 1.2 database, and sign-off's static analysis of each rail there (run 043) gave a worst drop of 0.68% (4.75 mV) on VDD and 0.77% (5.38 mV) on VSS. On the Vt database the drops are VDD 0.68% (4.75 mV) and VSS 0.75% (5.27 mV). The worst rail, VSS, leaves 1.23% of the 2% to the levels above, so the top level's grid and package may take at most 1.23% (8.6 mV) of the drop at the block's M9 straps under release 1.2. Its worst point lies at x = 24.7, y = 26.5 um, beside the head and root buffers of one ungated clock region (run 043). Release 1.1 left 0.88% (6.2 mV) to the levels above, with its worst point among eleven BUFx24 clock buffers of one clock gate's region (runs 036 and 040). The drop moves with the layout on the same grid: release 1.0's final database (run 026) read 0.83% on VDD and 0.77% on VSS, release 1.1's 1.02% and 1.12% (run 036), and the final databases of runs 020 and 023 read 0.99% (6.91 mV) on VSS.
 
 Test
 ----

@@ -444,7 +444,7 @@ hold buffers from the tree to the ECO stage               at most       release 
 clock network power on the workload, sign-off at TT       9.9 mW        release 1.0's (run 028)
 ========================================================  ============  ===================================
 
-On the routed wires of release 1.2 (run 043) the tree measured a late spread of 38.7 ps at SS and 33.2 ps at FF, mean insertion of 339.1 ps at SS and 211.9 ps at FF, port registers within 17.7 ps of the mean, 1,066 hold buffers (731, 3, 258 and 74 from the tree to the ECO stage) and 4.42 mW of clock network power.
+On the routed wires of the present layout (run 044) the tree measured a late spread of 40.0 ps at SS and 25.1 ps at FF, mean insertion of 378.3 ps at SS and 241.9 ps at FF, port registers within 18.9 ps of the mean, 1,117 hold buffers as the repair steps count them (674, 19, 421 and 3 from the tree to the ECO stage) and 4.59 mW of clock network power. On those of release 1.2 (run 043) it measured a late spread of 38.7 ps at SS and 33.2 ps at FF, mean insertion of 339.1 ps at SS and 211.9 ps at FF, port registers within 17.7 ps of the mean, 1,066 hold buffers (731, 3, 258 and 74 from the tree to the ECO stage) and 4.42 mW of clock network power.
 
 After the tree the functional constraints are read again, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF together. ``scripts/report_clock.tcl`` reports insertion, spread and skew at one corner a session, and ``scripts/picture_clock.tcl`` draws the nets between clock cells over the floorplan.
 

@@ -6,6 +6,8 @@ Jeonju-DSC is closed with whatever threshold flavours the flow needs, and its le
 Results
 -------
 
+The present layout (run 044, signed off but not a release) has 98,734 placed cells. On its final database 12,075 are SLVT (12.23%), 8,988 LVT (9.10%) and 77,671 RVT (78.67%), with 129.0, 10.7 and 8.7 uW of leakage at TT (148.4 uW). After its Vt stage 1,201 are SLVT (1.22%), 7,410 LVT (7.51%) and 90,123 RVT (91.28%), with 13.0, 9.0 and 10.0 uW (32.0 uW), within the 35.0 uW target. Sign-off's leakage with the macros is 0.9369 mW on that database, within the Vt level's goal of 0.9373 mW. Its sign-off gives setup +10.0 ps at SS and +180.3 ps at FF and hold +38.0 and +13.9 ps, and R14's split case reads +9.1 ps of setup at SS and +8.1 ps of hold at FF. The Vt repair stage found one endpoint under its 9 ps setup margin (+8.9 ps) and left none. The rest of this section gives release 1.2.
+
 Release 1.2 (commit 1ab23db) hands over the Vt database of run 043, which one ``make signoff`` built from an empty build folder with ``--record`` and which then passed on both levels with ``--release``. Leakage is given by ``scripts/report_leakage.tcl`` and the mix by ``scripts/report_vt.tcl``:
 
 =========  ================  ================  ===================  ===================

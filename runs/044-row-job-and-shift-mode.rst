@@ -1,5 +1,5 @@
 044: the row job ahead of the walker and the shift mode with scan_en free, laid out and signed off
-=================================================================================================
+==================================================================================================
 
 Run 044 built the RTL with the tile scheduler's row job waiting before the current row ends (commit ecf9267) and the shift constraints that leave ``scan_en`` free (commits 52d5934, f214146 and 8b24341) in a new, empty build folder on a new machine, and signed both levels off by one command::
 
