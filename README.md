@@ -126,7 +126,7 @@ The RTL is frozen at commit 7de68dc, and the review findings are covered by test
 
 The requirement estimates about 50,000 placed cells, and the plan first budgeted about 6,000 um2 of cells to match. The requirement accepts 12 to 16 lanes, but the pointwise banks' capacity fixes 16: a bank word holds one pair's weights for eight lanes, a bank has 256 words, and 64 outputs need 64/LANES groups of up to 64 pair words each, so fewer than 16 lanes do not hold a layer's weights (the specification's units section). The first synthesis of the full RTL gave 99,034 cells (run 002), and the plan was corrected to about 100,000: the flops and multipliers of sixteen lanes, two depthwise engines and ten requantization units make most of the difference, and the kept prefix adders most of the later growth (run 008).
 
-The table below gives each unit's size in release 1.1's synthesized netlist (run 033's, the same as run 026's) and in the netlist of the present RTL, with the pruned prefix adders and the gates of the idle registers (run 041; release 1.2's synthesized netlist in run 043 gives the same table, unit for unit), with the floorplan band that the unit belongs to. The last column counts every flop at the area of the scan flop that replaces it, which is the area the floorplan places:
+The table below gives each unit's size in release 1.1's synthesized netlist (run 033's, the same as run 026's) and in release 1.2's netlist, with the pruned prefix adders and the gates of the idle registers (run 041; release 1.2's synthesized netlist in run 043 gives the same table, unit for unit), with the floorplan band that the unit belongs to. The last column counts every flop at the area of the scan flop that replaces it, which is the area the floorplan places:
 
 | Unit | Band | Cells, release 1.1 | Cells, run 041 | Flops | Area, release 1.1 (um2) | Area, run 041 (um2) | With scan flops, run 041 (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -144,6 +144,8 @@ The table below gives each unit's size in release 1.1's synthesized netlist (run
 | bank 1 wrapper | east | 451 | 446 | 129 | 65.7 | 65.8 | 75.2 |
 | top-level registers and logic | control | 331 | 334 | 153 | 55.5 | 55.7 | 66.8 |
 | all standard cells | | 111,588 | 99,627 | 11,138 | 13,358.5 | 12,431.1 | 13,243.0 |
+
+The present RTL's synthesized netlist, with the row job's change, holds 99,219 cells (run 044), 408 fewer than release 1.2's; its table by unit was not made.
 
 The floorplan's macro columns were placed at RTL freeze with the logic width (132.9 um) shared by the plan's first estimate of each band's cells, 35,000 in all: control 6,000, depthwise 6,000, lanes 0 to 7 8,000 and the east band 15,000. Shared by the area that each band's units take (the last column), the bands would be 14.7, 25.5, 21.3 and 71.3 um wide against the frozen 22.8, 22.8, 30.4 and 57.0 um, so the east band's units fill 74% of its rows where the whole logic width holds 59% (the specification's floorplan section gives the derivation). Regions that held the requantizer and the output FIFO in the east band made placement timing worse and are not in the flow (run 039).
 
