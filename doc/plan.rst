@@ -217,7 +217,7 @@ Size
 
 The lane count sets most of the area. The first synthesis of the full RTL gave 99,034 cells and 19,357 um2, of which 7,174 um2 are the seven macros (run 002 in the run records). The plan's estimate of about 50,000 placed cells and 6,000 um2 of cells was about half of that: the flops and the multipliers of sixteen lanes, two depthwise engines and ten requantization units account for most of the difference. The planned size is therefore about 100,000 cells. After the timing fixes of run 008 the synthesized netlist holds 111,588 cells and 20,380 um2, including 11,138 flops, and the kept prefix adders account for most of the growth. Scan replacement, the clock tree and timing repair add to it.
 
-Synthesis names only registers, clock gates and macros after their unit, and ``scripts/unit_size.py`` counts every other cell with the unit whose cells read its output. With the pruned prefix adders and the gates of the idle registers (run 041) the synthesized netlist of release 1.2 holds 99,627 cells and 12,431.1 um2 of standard cells, 11,961 cells and 927.4 um2 fewer than release 1.1's (run 033), with the same 11,138 flops. The present RTL, with the row job's change, synthesizes to 99,219 cells (run 044), whose table by unit was not made. By unit for release 1.2, with each flop also counted at the area of the scan flop that replaces it:
+Synthesis names only registers, clock gates and macros after their unit, and ``scripts/unit_size.py`` counts every other cell with the unit whose cells read its output. With the pruned prefix adders and the gates of the idle registers (run 041) the synthesized netlist of release 1.2 holds 99,627 cells and 12,431.1 um2 of standard cells, 11,961 cells and 927.4 um2 fewer than release 1.1's (run 033), with the same 11,138 flops. The present RTL, with the row job's change, synthesizes to 99,219 cells (run 044). In it the tile scheduler takes 2,185 cells and 434 flops (1,637 and 424 in release 1.2) and the walker 2,941 cells and 259 flops (2,981 and 260), and the other units differ by up to 3.3% as synthesis maps them afresh (``scripts/unit_size.py``, 11,147 flops in all). By unit for release 1.2, with each flop also counted at the area of the scan flop that replaces it:
 
 =======================  =========  ========  ======  ==========  ===============
 Unit                     Band       Cells     Flops   Area (um2)  With scan flops

@@ -145,7 +145,7 @@ The table below gives each unit's size in release 1.1's synthesized netlist (run
 | top-level registers and logic | control | 331 | 334 | 153 | 55.5 | 55.7 | 66.8 |
 | all standard cells | | 111,588 | 99,627 | 11,138 | 13,358.5 | 12,431.1 | 13,243.0 |
 
-The present RTL's synthesized netlist, with the row job's change, holds 99,219 cells (run 044), 408 fewer than release 1.2's; its table by unit was not made.
+The present RTL's synthesized netlist, with the row job's change, holds 99,219 cells (run 044), 408 fewer than release 1.2's. In it the tile scheduler takes 2,185 cells and 434 flops (1,637 and 424 in release 1.2) and the walker 2,941 cells and 259 flops (2,981 and 260), and the other units differ by up to 3.3% as synthesis maps them afresh (`scripts/unit_size.py`, 11,147 flops in all).
 
 The floorplan's macro columns were placed at RTL freeze with the logic width (132.9 um) shared by the plan's first estimate of each band's cells, 35,000 in all: control 6,000, depthwise 6,000, lanes 0 to 7 8,000 and the east band 15,000. Shared by the area that each band's units take (the last column), the bands would be 14.7, 25.5, 21.3 and 71.3 um wide against the frozen 22.8, 22.8, 30.4 and 57.0 um, so the east band's units fill 74% of its rows where the whole logic width holds 59% (the specification's floorplan section gives the derivation). Regions that held the requantizer and the output FIFO in the east band made placement timing worse and are not in the flow (run 039).
 
