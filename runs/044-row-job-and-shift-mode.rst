@@ -10,7 +10,7 @@ The first four stages (synthesis to the power grid) were built at 14 threads by 
    SIGNOFF PASS dsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dsc_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The recorded figures are runs/signoff.csv. Every own check passed: scan shift through 8 chains in 1,522 cycles, the four-state reset simulation, utilization 51.25%, no cell whose outputs drive nothing, clock insertion and skew, the reserved M7 tracks (0 shapes on both databases), R14 on both databases, the Vt mix and the leakage reports.
+The recorded figures are runs/signoff.csv (commit d8722b1). In the same build folder, ``make views NUM_CORES=14`` on commit 5fa6edb, which adds only records and documents, found every stage and the views unchanged. Every own check passed: scan shift through 8 chains in 1,522 cycles, the four-state reset simulation, utilization 51.25%, no cell whose outputs drive nothing, clock insertion and skew, the reserved M7 tracks (0 shapes on both databases), R14 on both databases, the Vt mix and the leakage reports.
 
 Causes and fixes
 ----------------
