@@ -108,7 +108,7 @@ The measured figures are the present layout's, from run 044's databases and its 
 
 Figures marked as estimates count the seven SRAM macros. The fakeram macros have a single typical timing view, which serves every corner, so their timing, power and leakage are estimates.
 
-Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 044 recorded the sign-off figures of both levels of the present layout (runs/signoff.csv), so a `--release` run compares with them; release 1.2's were recorded by run 043, release 1.1's by run 036 and release 1.0's by run 026. The project's CI passed in 590 s on the landing of commit 62bca87, and `.ci/run` passed in 506 s on a clean clone of commit f1c3988 with an empty HOME.
+Layout and sign-off figures come from the run records in [runs/](runs/); each figure names its run. The summary table runs/runs.csv gives two areas: design_area_um2 is the placer's design area with tap cells and macros (runs 001 to 010), and cell_area_um2 the area of the standard cells without taps, fill and macros (from run 013). Run 044 recorded the sign-off figures of both levels of the present layout (runs/signoff.csv), so a `--release` run compares with them; release 1.2's were recorded by run 043, release 1.1's by run 036 and release 1.0's by run 026. The project's CI passed in 590 s on the landing of commit 62bca87, `.ci/run` passed in 506 s on a clean clone of commit f1c3988 with an empty HOME, and in 691 s on a clean clone of commit d8722b1, which holds run 044's records.
 
 ## RTL freeze
 
