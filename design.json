@@ -43,7 +43,7 @@
       "+case=workload",
       "+case=shapes",
       "+case=arithmetic",
-      "+case=capacity,pacing +min_checks=pacing,row=1500,row_change=36,strip_change=12,skipped_rows=10",
+      "+case=capacity,pacing,slots +min_checks=pacing,row=1500,row_change=36,strip_change=12,skipped_rows=10",
       "+case=errors",
       "+case=backpressure +seed=1",
       "+case=channels +seed=2",

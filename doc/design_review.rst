@@ -22,7 +22,7 @@ R4     high      Depthwise word k was indexed by channel while tiles are     Wor
 R5     high      With one pair and N = 16 the lanes finished 16 sums a       A group lasts max(ceil(L/2), ceil(n/8)) cycles, each lane   ``case=shapes`` (L = 0 to 3 with N = 1,
                  cycle against 8 requantized, and with L = 0 no group        has a result register, and L = 0 gives the bias alone.      8, 9, 16, 17, 64); ``case=backpressure``
                  ended.
-R6     medium    S x ceil(L/2) <= 512 let an odd strip overflow a row        S is even and (S/2) ceil(L/2) <= 256, and any other         ``case=capacity,pacing``
+R6     medium    S x ceil(L/2) <= 512 let an odd strip overflow a row        S is even and (S/2) ceil(L/2) <= 256, and any other         ``case=capacity,pacing,slots``
                  buffer (S = 9, L = 112 needs 280 of 256 words).             descriptor is refused.
 R7     high      Behind the reset stage the handshake registers stayed live  The three handshake registers see ``rst_n`` directly, and   the reset runs
                  for a cycle after ``rst_n`` fell, so a beat was accepted    the interface gives the cycles exactly.
@@ -52,7 +52,7 @@ R14    medium    The flow leaves the reserved M7 tracks empty, but in the    The
 R15    high      With a reset of one cycle, ``out_valid`` could rise on the  The handshake registers stay low while ``rst_n`` or the     the ``pulse`` reset runs
                  edge that resets the interior, from an old non-empty FIFO,  reset stage is asserted.
                  and send a stale beat or tile request.
-R16    high      A refused descriptor gave no sign at the ports, so a DMA    A refused pass sends one refused word (last and refused     ``case=capacity,pacing``
+R16    high      A refused descriptor gave no sign at the ports, so a DMA    A refused pass sends one refused word (last and refused     ``case=capacity,pacing,slots``
                  that waits for the request marked last waited forever.      flags set), which the DMA does not answer.
 R17    medium    For odd L the missing channel of the last pair was          Every packet pads the last pair with arbitrary values, and  ``case=shapes``, ``case=arithmetic``
                  undefined, and its padded bias and weights reached every    the engine forces that channel's depthwise result to zero.  (random padding)

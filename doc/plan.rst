@@ -163,6 +163,7 @@ reset         1       10        90            300           plain pass for the r
 backpressure  7       67        1,059         1,438         short groups that stall on the output stream
 channels      776     776       3,582         8,694         live sets that exercise every step of the search
 pacing        15      106       4,941         6,013         light layers with bounds of 1 to 8 cycles a pixel
+slots         5       44        4,416         4,416         all-skipped rows at each point of the slot release
 ============  ======  ========  ============  ============  ==================================================
 
 The workload is the pass of the throughput requirement: 96 live channels at random positions among 128, N = 64, a 32 x 16 image in strips of 10, 10, 10 and 2 columns, 128 of the 512 pixels skipped at random, and ReLU on the depthwise stage.
@@ -175,7 +176,9 @@ The capacity case runs three descriptors exactly at capacity, (S/2) P = 256 with
 
 The errors case sends null packets between packets, unknown types 0x06, 0x48, 0x81 and 0xFF of one to three beats, a descriptor and a bitmap of the wrong length, a short and a long packet of each weight and table type followed by the correct one, tiles while idle, while configuring and while the previous pass drains, and configuration packets out of order. Descriptors restart a configuration after its depthwise weights and after its pointwise weights. Requests are answered by short tiles, by long tiles and by a tile of another strip's length, each followed by the repeated request and the correct tile. The last pass has no live channel, so its tiles are headers alone.
 
-The pacing case runs fifteen light layers whose bounds of 1 to 8 cycles a pixel show any lost cycle between pixels: one to six rows, one to four strips, and rows whose pixels are all skipped where the four row buffers can still take the next tile in time. Its first two passes are W = 16, S = 16, N = 64 and L = 0, three rows high and four rows high with row 1 skipped. With L = 0 a tile is its header beat alone, so the tiles keep ahead even at a bound of 1. It runs in the capacity run (``+case=capacity,pacing``), which requires at least 1,500 checks within rows, 36 at row changes, 12 at strip changes and 10 across skipped rows.
+The pacing case runs fifteen light layers whose bounds of 1 to 8 cycles a pixel show any lost cycle between pixels: one to six rows, one to four strips, and rows whose pixels are all skipped where the four row buffers can still take the next tile in time. Its first two passes are W = 16, S = 16, N = 64 and L = 0, three rows high and four rows high with row 1 skipped. With L = 0 a tile is its header beat alone, so the tiles keep ahead even at a bound of 1. It runs in the capacity run (``+case=capacity,pacing,slots``), which requires at least 1,500 checks within rows, 36 at row changes, 12 at strip changes and 10 across skipped rows.
+
+The slots case tests the release of the four row buffers around rows whose pixels are all skipped. Such a row job never reaches the walker, and its slots are counted for release at one of three points: when it steps while a live row waits for the walker, when it steps in the cycle that the walker takes the waiting row, and when it is retired at once with no row waiting or running. The case reaches each point with more tiles to follow in the pass, so a slot released early lets a request overwrite a tile that a live row still reads, which shows in the output beats, and a slot never released stops the requests, which the watchdog reports. Its five passes have N = 64 and L = 4, so that a tile of 5 or 9 beats arrives well within a row of 64 or 128 cycles: the third row of an eight-row strip skipped while the first row runs, the first row of the second of five strips two rows high, the third of eight strips one row high, the second row of the first and third of five strips two rows high, and the first row of an eight-row strip. It runs in the capacity run after the pacing case.
 
 The reset case is a single pass of 8 x 5 pixels in two strips with L = 10 and N = 20. The testbench replays it after each reset that it applies.
 

@@ -591,6 +591,33 @@ def pacing_case(rng):
     return passes
 
 
+def slots_case(rng):
+    # Row jobs whose pixels are all skipped, at each point where their slots are counted for release, with
+    # more tiles to follow in the pass, so that a slot released early overwrites a tile that a live row still
+    # reads and a slot never released stops the requests. Every pass has W = 16 or a multiple of it, S = 16
+    # or 8, N = 64 and L = 4: a tile is 5 or 9 beats and a row takes 64 or 128 cycles, so the tiles keep
+    # ahead of the rows. An entry gives W, H, S and the skipped rows as (strip, row).
+    shapes = [
+        # a job that steps while a live row waits for the walker: the third row of an eight-row strip while
+        # the first row runs, the first row of the second of five strips two rows high, and the third of
+        # eight strips one row high
+        (16, 8, 16, ((0, 2),)),
+        (80, 2, 16, ((1, 0),)),
+        (64, 1, 8, ((2, 0),)),
+        # a job that steps as the walker takes the waiting row: the second row of the first of five strips
+        # two rows high, and of the third, which the walker reaches idle only if the first job's slots were
+        # never released
+        (80, 2, 16, ((0, 1), (2, 1))),
+        # a job retired at once with no row waiting or running: the first row of an eight-row strip
+        (16, 8, 16, ((0, 0),)),
+    ]
+    passes = []
+    for width, height, strip, skipped_rows in shapes:
+        passes.append(plain_pass(paced_layer(rng, width, height, strip, 64, 4, skipped_rows), rng))
+    passes[0].config.insert(0, null_packet(rng))
+    return passes
+
+
 CASES = [
     ("workload", 1, workload_case),
     ("shapes", 2, shapes_case),
@@ -601,6 +628,7 @@ CASES = [
     ("backpressure", 7, backpressure_case),
     ("channels", 8, channels_case),
     ("pacing", 9, pacing_case),
+    ("slots", 10, slots_case),
 ]
 
 
