@@ -23,7 +23,7 @@ A release is its commit: the repository has no tags, and each release below is n
 | the floorplan stage places the outline frozen at RTL freeze, and the floorplan check holds the die to it | the smaller netlist would have shrunk the die and moved every macro; the starting utilization is now 50.68% | 039, 041 |
 | the Vt level's leakage goal is release 1.0's Vt result (0.9373 mW with the macros' estimate) | run 013's 1.108 mW passed a Vt stage that recovered nothing; release 1.1 reads 0.9501 mW | 040 |
 
-**The present layout** is run 044's, signed off on commit 9c47b37 and recorded in commit d8722b1 (runs/signoff.csv); it has not been made a release. It has two changes since release 1.2. The tile scheduler has the next row job waiting before the current row ends, so a row change, a strip change and rows whose pixels are all skipped cost no cycle while the next tile arrives in time (they cost three before). The shift constraints leave `scan_en` free with its 5 ns budget, so that every clock gate passes the clock and `scan_en` is timed to every scan enable in that mode. Run 044's `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` built every stage from an empty build folder and gave **SIGNOFF PASS** on both levels, `dsc` with 28 groups passed and `dsc_vt` with 29, with every own check passing (4 h 16 min). No `--release` run has been made on it. The flow has no ECO or metal-change script outside the build, so none is kept for this layout.
+**The present layout** is run 044's, signed off on commit 9c47b37 and recorded in commit d8722b1 (runs/signoff.csv); it has not been made a release. It has two changes since release 1.2. The tile scheduler has the next row job waiting before the current row ends, so a row change, a strip change and rows whose pixels are all skipped cost no cycle while the next tile arrives in time (they cost three before). The shift constraints leave `scan_en` free with its 5 ns budget, so that every clock gate passes the clock and `scan_en` is timed to every scan enable in that mode. Run 044's `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` built every stage from an empty build folder and gave **SIGNOFF PASS** on both levels, `dsc` with 28 groups passed and `dsc_vt` with 29, with every own check passing (4 h 16 min). No `--release` run has been made on it. Since then the bench has gained the slots case (run 045), which changes no RTL; design.json is among synthesis's inputs, so synthesis runs again on it, and it wrote 99,219 cells with 11,147 flops as in run 044. The flow has no ECO or metal-change script outside the build, so none is kept for this layout.
 
 Run 040 rebuilt release 1.1 from an empty build folder on a new machine and reproduced run 036's final and Vt databases byte for byte; it reports release 1.1's power by group, the place of its worst IR drop and the cause of R14's gap on the Vt database. Run 043 gives the same for release 1.2, with the checksums of every stage's DEF and netlist.
 
@@ -83,9 +83,9 @@ The measured figures are the present layout's, from run 044's databases and its 
 | setup and hold after the Vt stage (`dsc_vt`) | slack >= 0, SS and FF, both modes | setup +10.0 ps at SS, +180.3 ps at FF; hold +38.0 ps at SS, +13.9 ps at FF; shift setup +4,114.0 ps at SS, hold as in func (estimates) | run 044 |
 | R14: buses on every reserved M7 track | setup and hold >= 0 in every switching case, SS and FF | worst setup +11.8 ps at SS (split case; +14.3 without buses), worst hold +8.2 ps at FF (split case) on the final database; on the Vt database +9.1 ps at SS (split case; +9.6 without buses) and +8.1 ps at FF (estimates) | run 044 (scripts/reserved_track_timing.sh) |
 | throughput (workload) | >= 90% of the bound | 98.5%; the bound between consecutive live pixels holds in every bench run where the specification promises it | run 044 (bench `case=workload`, every bench run) |
-| bench, gatesim | every run passes | 15 of 15 items on the RTL; 24 of 24 on the synthesized and final netlists | run 044 |
-| coverage | 90% lines and branches | 99.2% lines, 99.1% branches | run 044 |
-| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | run 044 |
+| bench, gatesim | every run passes | 15 of 15 items on the RTL with the slots case (run 045); 24 of 24 on the synthesized and final netlists, without the slots case (run 044) | runs 044, 045 |
+| coverage | 90% lines and branches | 99.2% lines, 99.1% branches | runs 044, 045 |
+| mutants | 26 of 30, 14 of 20 | 93.3% of all, 90.0% of control mutants | runs 044, 045 |
 | equivalence, RTL match | proved | passed: the final netlist against the synthesized netlist, and the synthesized netlist against the RTL | run 044 |
 | cells | about 50,000 placed in the requirement; about 100,000 in the plan, corrected for 16 lanes after the first synthesis (see Size) | 99,219 synthesized; 98,734 placed (13,314.5 um2), without taps and fill | runs 002, 008, 044 |
 | utilization | 53% at the start (the outline frozen at RTL freeze) | 50.68% at the start (run 041), 51.25% routed | runs 041, 044 |
@@ -157,6 +157,7 @@ Closed: the specification and interface, the reference model and its cases, the 
 
 Open:
 - No second empty build of the present layout's scripts has run, so its stages have been built once (run 044).
+- Gatesim has not run the slots case on the synthesized or the final netlist. The case was added after run 044's layout, and run 045 ran only the function checks on the RTL (bench, coverage and mutants) and synthesis.
 - The mean clock insertion at SS is 378.3 ps against the 400 ps target (339.1 ps in release 1.2), and why it rose with the row job's change was not traced (run 044).
 - Clock slew at TT is 56.4 ps against the 60 ps limit (run 044).
 - Hold buffers are counted as the repair steps report them, 1,117 in run 044, while its final database holds 1,301 cells named for hold repair, more than release 1.1's 1,284. The global-route stage's database holds 52 more such cells than its repair step reports; the later stages were not counted (run 044). Release 1.1's databases showed the same gap (2,113 against 1,284, run 040).
