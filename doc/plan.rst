@@ -168,7 +168,7 @@ slots         5       44        4,416         4,416         all-skipped rows at 
 
 The workload is the pass of the throughput requirement: 96 live channels at random positions among 128, N = 64, a 32 x 16 image in strips of 10, 10, 10 and 2 columns, 128 of the 512 pixels skipped at random, and ReLU on the depthwise stage.
 
-The shapes case runs every combination of L = 0, 1, 2 and 3 with N = 1, 8, 9, 16, 17 and 64, on images one to three rows high and up to 11 columns wide, most of them in several strips with a narrower last strip of odd or even width. Twelve passes follow with chosen live sets: channel 1 dead, only the odd channels live, only the even channels live, one live channel in each bitmap segment, pairs that straddle the two segments, live channels in one segment only, and 115 channels live. Two passes reach the ends of the request fields, one 1024 columns wide in 16 strips and one 513 rows high.
+The shapes case runs every combination of L = 0, 1, 2 and 3 with N = 1, 8, 9, 16, 17 and 64, on images one to three rows high and up to 11 columns wide, most of them in several strips with a narrower last strip of odd or even width. Twelve passes follow with chosen live sets: channel 1 dead, only the odd channels live, only the even channels live, one live channel in each bitmap segment, pairs that straddle the two segments, live channels in one segment only, and 115 channels live. Two passes reach the ends of the request fields, one 1024 columns wide in 16 strips and one 1024 rows high.
 
 The arithmetic case exposes the depthwise results through an identity pointwise layer. Channels set the requantizer at full-scale sums (-2^23 and 2^23 - 1) with scale 65535 and shift 31, scale 0, shift 0 with scale 65535, ties at shift 1 of both signs, and a sum of full-scale products that wraps at 24 bits in each direction. The same settings are then applied to the pointwise stage, including a pass with all 128 channels live whose pointwise sums wrap. The depthwise stage is run with the clamp ranges [-128, 127], [0, 127] (ReLU) and [40, -40], whose lo is above hi, and the pointwise stage with [-128, 127], [0, 127], [10, -10] and the narrow range [-5, 9].
 
